@@ -100,3 +100,9 @@ ir_drop_pct = 3.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min    = 1.0
+
+# Outline at RTL freeze: 1.6:1, 45% starting utilization of the scan-inserted
+# cells and the eight SRAMs, die 3,377.32 x 2,110.72 um
+[[goal]]
+figure = "die_area_um2"
+max    = 7128600
