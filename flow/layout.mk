@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 LAYOUT_DIR     = $(BUILD)/layout
+# The design's netlist and constraints, the only ones that the stages read
 LAYOUT_NETLIST = $(SYNTHESIS_DIR)/$(TOP).v
-LAYOUT_SDC     = constraints/func.sdc
+LAYOUT_SDC     = constraints/func.sdc constraints/shift.sdc
 LAYOUT_COMMON  = flow/settings.tcl flow/common.tcl tools/tools.mk
 
 LAYOUT_STAGES  = floorplan pdn scan_swap place_global scan_stitch place_detail cts_trial
@@ -31,7 +32,7 @@ $(LAYOUT_DIR)/cts_trial.odb:    flow/cts_trial.tcl    $(LAYOUT_DIR)/place_detail
 
 $(LAYOUT_DIR)/%.odb: $(LAYOUT_COMMON) $(LAYOUT_SDC)
 	mkdir -p $(@D)
-	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+	LAYOUT_DIR=$(LAYOUT_DIR) \
 	    $(PLACE_AND_ROUTE) flow/$*.tcl > $(LAYOUT_DIR)/$*.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/$*.log; exit 1; }
 

@@ -22,7 +22,7 @@ $(LAYOUT_DIR)/route_detail.odb: flow/route_detail.tcl $(LAYOUT_DIR)/route_global
 $(LAYOUT_DIR)/eco.odb:          flow/eco.tcl          $(LAYOUT_DIR)/route_detail.odb $(ROUTE_COMMON)
 
 $(LAYOUT_DIR)/final.odb: flow/finish.tcl $(LAYOUT_DIR)/eco.odb $(ROUTE_COMMON) $(LAYOUT_COMMON) $(LAYOUT_SDC)
-	LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+	LAYOUT_DIR=$(LAYOUT_DIR) \
 	    $(PLACE_AND_ROUTE) flow/finish.tcl > $(LAYOUT_DIR)/finish.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT_DIR)/finish.log; exit 1; }
 
@@ -53,13 +53,13 @@ VIEW_DIR = $(BUILD)/views
 
 $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP).lef: flow/views.tcl $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=ss VIEW_DIR=$(VIEW_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+	VIEW_CORNER=ss VIEW_DIR=$(VIEW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 	    $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEW_DIR)/views_ss.log 2>&1 \
 	    || { tail -n 30 $(VIEW_DIR)/views_ss.log; exit 1; }
 
 $(VIEW_DIR)/$(TOP)_ff.lib: flow/views.tcl $(LAYOUT_DIR)/final.odb
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=ff VIEW_DIR=$(VIEW_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+	VIEW_CORNER=ff VIEW_DIR=$(VIEW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 	    $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1 \
 	    || { tail -n 30 $(VIEW_DIR)/views_ff.log; exit 1; }
 

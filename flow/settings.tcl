@@ -9,14 +9,12 @@ set repo_dir      [file normalize [file join [file dirname [info script]] ..]]
 set flow_dir      $repo_dir/flow
 set build_dir     $repo_dir/build/layout
 
-# A scratch netlist, SDC or build folder can be given through the
-# environment.
-set netlist_file  $repo_dir/build/synth/perak_dprx.v
-set sdc_file      $repo_dir/constraints/func.sdc
+set netlist_file   $repo_dir/build/synth/perak_dprx.v
+set sdc_file       $repo_dir/constraints/func.sdc
 set shift_sdc_file $repo_dir/constraints/shift.sdc
-if {[info exists ::env(LAYOUT_NETLIST)]} { set netlist_file $::env(LAYOUT_NETLIST) }
-if {[info exists ::env(LAYOUT_SDC)]}     { set sdc_file     $::env(LAYOUT_SDC) }
-if {[info exists ::env(LAYOUT_DIR)]}     { set build_dir    [file normalize $::env(LAYOUT_DIR)] }
+
+# Another build folder can be given through the environment.
+if {[info exists ::env(LAYOUT_DIR)]} { set build_dir [file normalize $::env(LAYOUT_DIR)] }
 
 # ============================================================================
 # Kit

@@ -21,6 +21,11 @@ placement. The final run was made with::
          LAYOUT_SDC=build/route_real3/netlist/func_c.sdc \
          LAYOUT_DIR=build/route_real3 route_global
 
+The layout settings then took another netlist and SDC from the environment
+(``LAYOUT_NETLIST`` and ``LAYOUT_SDC``). Those overrides have since been
+removed, and the stages read only the design's netlist and constraints, so
+this command stands as the record of how the scripts were first proved.
+
 Global route stopped on one gcell edge over its adjusted capacity. The global
 router reported free tracks on every such edge, so the router, the ECO, fill
 and the GDS merge were started by hand on the saved database, in that order.

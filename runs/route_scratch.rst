@@ -17,6 +17,11 @@ own copy of the functional constraints, in ``build/route_scratch``::
          LAYOUT_SDC=build/layout_scratch/func_c.sdc \
          LAYOUT_DIR=build/route_scratch final
 
+The layout settings then took another netlist and SDC from the environment
+(``LAYOUT_NETLIST`` and ``LAYOUT_SDC``). Those overrides have since been
+removed, and the stages read only the design's netlist and constraints, so
+this command stands as the record of how the scripts were first proved.
+
 Global route stopped on 234 gcell edges over the adjusted capacity, every
 one with free tracks. The later stages were then run by hand on the saved
 database, to prove the scripts, and the router closed in 40 seconds.

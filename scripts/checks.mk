@@ -39,7 +39,7 @@ gray_bus_check: $(GRAY_BUS_LAYOUT)
 	    corner=$${run%%:*}; \
 	    GRAY_BUS_CORNER=$$corner GRAY_BUS_SPEF=$${run#*:} \
 	    GRAY_BUS_LAYOUT=$(GRAY_BUS_LAYOUT) GRAY_BUS_REPORT=$(CHECKS_DIR)/gray_bus_$$corner.rpt \
-	    LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+	    LAYOUT_DIR=$(LAYOUT_DIR) \
 	        $(PLACE_AND_ROUTE) scripts/gray_bus_check.tcl > $(CHECKS_DIR)/gray_bus_$$corner.log 2>&1 \
 	        || status=1; \
 	    grep -E '^(buffer|u_elastic|gray bus)' $(CHECKS_DIR)/gray_bus_$$corner.log \
