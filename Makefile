@@ -87,11 +87,14 @@ model:
 # ============================================================================
 
 # Every level from synthesis to GDS, then the whole run and the project's own
-# checks. It takes hours and stays outside CI. Each part runs even when an
-# earlier one fails, so that one run lists every miss.
+# checks. It takes about an hour and stays outside CI. Each part runs even when an
+# earlier one fails, so that one run lists every miss. SIGNOFF_ARGS passes
+# options to the run, such as --record.
+SIGNOFF_ARGS =
+
 signoff: synth $(LAYOUT_FINAL)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
