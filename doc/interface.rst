@@ -33,8 +33,9 @@ alignment itself (specification, Section 3.3).
 1.2 Pixel ports
 ---------------
 
-The two pixel ports lie on the north edge. Stream 0 drives port 0 and stream
-1 drives port 1.
+The two pixel ports lie on the north edge, port 0 above the west SRAM column
+and port 1 above the east column. Stream 0 drives port 0 and stream 1 drives
+port 1.
 
 ==================  =====  ======  ============  ===============================
 Port                Dir    Width   Clock         Description
@@ -58,7 +59,7 @@ both paths are down, is shown with normal DE and sync and RGB 0.
 1.3 Frequency word, core clock and reset
 ----------------------------------------
 
-These ports lie at the south-east corner.
+These ports lie on the south edge, near the south-east corner.
 
 ==================  =====  ======  ============  ===============================
 Port                Dir    Width   Clock         Description
@@ -119,7 +120,10 @@ scan_out            out    22      scan_clk      chain outputs
 
 In functional use ``scan_mode`` and ``scan_en`` must be 0. Chains 0 to 12 are
 on ``core_clk``, chains 13 to 20 on the lane clocks (two each, A0 first), and
-chain 21 on ``pclk``.
+chain 21 on ``pclk``. Bit n of ``scan_in`` starts chain n, which ends at bit
+n of ``scan_out``. The chain lengths, the way into shift and the port budgets
+are given in the integration description (Perak-DPRX integration), Sections
+5 and 7, and the pin positions in its Section 2.
 
 2. Registers
 ============

@@ -19,9 +19,11 @@ per core clock is delivered on each port.
 
 The block is one flat level, ``perak_dprx``, in sky130hd with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports and registers are given in
-the interface description (``doc/interface.rst``). This document defines the
-function, the coding on the link, the line-slot protocol and the sizes and
-margins that follow from them.
+the interface description (Perak-DPRX ports and registers), and the pins,
+grid, clock arrivals, port budgets and views for the chip in the integration
+description (Perak-DPRX integration). This document defines the function, the
+coding on the link, the line-slot protocol and the sizes and margins that
+follow from them.
 
 The data flow of one path is shown below. Units in the lane clock domain are
 repeated for the four lanes, units in the core clock domain for the two paths
@@ -60,7 +62,20 @@ Line buffer per stream             4 x 512 x 32 SRAM
 Line segments per stream           14 x 144 words
 Elastic buffer depth (EB_DEPTH)    10 entries of 8 symbols
 APB                                APB3, 32-bit, 12-bit address
+Scan chains                        22
 =================================  ==============================
+
+The as-built size of the layout at commit f292876 is given below, with the
+run that measured each figure.
+
+============================  ============  ===============================
+Figure                        Value         Run
+============================  ============  ===============================
+Cells after synthesis         62,672        whole sign-off run
+Registers                     18,586        whole sign-off run
+Cells placed in the layout    83,366        whole sign-off run
+Flops per scan chain          557 to 962    scan shift simulation
+============================  ============  ===============================
 
 2. Clocking, resets and modes
 =============================
@@ -68,8 +83,8 @@ APB                                APB3, 32-bit, 12-bit address
 2.1 Clocks
 ----------
 
-Seven clocks enter the block. Each is switched to ``scan_clk`` by a clock mux
-at its entry when ``scan_mode`` is 1.
+Seven clocks enter the block. Each of the six functional clocks is switched
+to ``scan_clk`` by a clock mux at its entry when ``scan_mode`` is 1.
 
 ============  ==============  ================  ==================================
 Clock         Nominal         Timed at          Source
@@ -131,7 +146,9 @@ the first ``pclk`` cycle after that release is served normally.
 In the functional mode (``func``), ``scan_mode`` and ``scan_en`` are 0. In
 the shift mode (``shift``), both are 1. Every functional clock is then
 replaced by ``scan_clk``, every reset synchronizer output is held inactive,
-and the 22 scan chains shift.
+and the 22 scan chains shift. Thirteen chains are on the core clock, two on
+each lane clock and one on ``pclk``. Their lengths and the order of entry are
+given in the integration description, Section 7.
 
 3. Lane coding
 ==============
@@ -657,7 +674,9 @@ Signal                              Direction      Scheme
 Elastic buffer write pointer (x4)   lane to core   Gray code, two-flop sync
 Elastic buffer read pointer (x4)    core to lane   Gray code, two-flop sync
 Elastic buffer entries (x4)         lane to core   held, qualified by pointer
-Lane lock and overflow flags (x4)   lane to core   two-flop sync, levels
+Lane lock flag (x4)                 lane to core   two-flop sync, level
+Buffer overflow toggle (x4)         lane to core   two-flop sync, toggled
+                                                   once per dropped write
 Lane reset copy (x4)                lane to core   reset synchronizer
 Core reset copy (x4, x1)            core to lane,  reset synchronizer
                                     core to pclk
@@ -718,7 +737,8 @@ The die is a 1.6:1 rectangle with its long side east-west. The core is sized
 so that the standard cells of the scan-inserted netlist and the eight SRAMs
 fill 45% of it. The synthesized netlist at ``EB_DEPTH`` 10 has 0.714 mm2 of
 cells, which scan flops raise by 0.117 mm2, and the SRAMs take 2.276 mm2.
-This gives the outline below (floorplan stage at commit 841f020).
+This gives the outline below (floorplan stage of the layout at commit
+f292876).
 
 =====================  ==========================
 Item                   Size
@@ -740,7 +760,8 @@ orientation R0 and rows 2 and 4 in MX, so the read ports of each stream face
 one shared channel, where its bank mux and read register are fenced. The
 write ports face the south channel, the middle channel and the north channel,
 whose west mouths hold the write registers and which are otherwise kept free
-of logic by soft blockages. The channel heights are listed below.
+of logic by soft blockages. The channel heights of the f292876 layout are
+listed below.
 
 ==========  ==========  =====================================
 Channel     Height      Content
@@ -761,27 +782,33 @@ router reaches its pins.
 The logic takes the west half. The four lane front ends and elastic buffers
 lie along the west edge beside their pins, path A's units in the north-west
 and path B's in the south-west. The APB registers lie in the south-west near
-their pins, and the pixel clock loop near the south-east corner. Pins are on
-met3 on the west and east edges and on met2 on the north and south edges.
+their pins. The pixel clock loop has no region of its own, and in the f292876
+layout it was placed in the south of the west half, about 1,500 um west of
+its pins. Pins are on met3 on the west edge and on met2 on the north and
+south edges, and the east edge has none. The pin groups are given below, and
+their coordinates in the integration description, Section 2.
 
 =====================================  =========================================
 Pins                                   Edge
 =====================================  =========================================
 lane_a0, lane_a1, lane_b0, lane_b1     west, A0 at the north end
-pix0_*, pix1_*                         north, above the SRAM array
-apb_*, pclk, presetn                   south, 10% to 42% of the width
-scan_*                                 south, 43% to 52% of the width
-core_clk, core_rst_n, freq_*           south, the last 300 um before the
-                                       south-east corner
+pix0_*                                 north, above the west SRAM column
+pix1_*                                 north, above the east SRAM column
+apb_*, pclk, presetn                   south, within 10% to 42% of the width
+scan_*                                 south, within 43% to 52% of the width
+core_clk, core_rst_n, freq_*           south, within the 300 um that end
+                                       40 um short of the south-east corner
 =====================================  =========================================
 
 13.4 Power
 ----------
 
-Rails are on met1. Straps are on met4 (vertical, 1.6 um every 54.28 um) and
-met5 (horizontal, 3.2 um every 40.8 um). Over each SRAM the met5 straps cross
-its met4 ``vccd1`` and ``vssd1`` rings and join them. The block's supply pins
-are its met5 straps. Signals are routed on met1 to met4.
+Rails are on met1. Straps are on met4 (vertical, 1.6 um wide, one of each
+net every 54.28 um) and met5 (horizontal, 3.2 um wide, one of each net every
+40.8 um). Over each SRAM the met5 straps cross its met4 ``vccd1`` and
+``vssd1`` rings and join them. The block's supply pins are its met5 straps,
+whose positions and the block's share of the IR drop limit are given in the
+integration description, Section 3. Signals are routed on met1 to met4.
 
 13.5 Clock trees
 ----------------
@@ -792,8 +819,10 @@ beside the mux drives a trunk of ``clkinv_16`` stations about 1,200 um apart,
 and each tap branches from a station through a ``clkbuf_16`` and
 ``clkinv_16`` repeaters, with an even number of inversions. Taps lie beside
 the four elastic buffers' read sides, the two unpackers, the APB registers,
-the two read channels, the two output units and the pixel clock loop, and no
-tap drives more than 500 sinks. The tree builder works below each tap
+the two line buffers, the two output units and the pixel clock loop. No tap
+drives more than 500 sinks, so a larger unit gets several taps, and taps
+that would fall over the SRAM array are moved into the gap between its
+columns. The tree builder works below each tap
 buffer. Clock gates take their clock from the net ahead of the tap buffer,
 so that a gate and its own tree stand against the tap buffer and the tree
 below it. The free registers of each tap and the registers behind each gate
@@ -805,6 +834,24 @@ write side of its elastic buffer, with at most 3.0 ns of insertion and 0.5 ns
 of skew. ``pclk`` has a small tree in the south-west. ``scan_clk`` is built
 as a balanced tree to the six clock muxes, so that in the shift mode every
 domain's registers arrive within 1.0 ns of the mean.
+
+The built trees of the f292876 layout gave the figures below in the
+project's clock report at ss and ff. Insertion is the mean late arrival at
+the registers and SRAM clock pins, on estimated wires and without OCV
+derates.
+
+=================================  ==============  ==============  ==========
+Tree                               ss              ff              Target
+=================================  ==============  ==============  ==========
+core_clk insertion / skew          3.564 / 0.422   1.434 / 0.223   4.0 / 0.7
+Lane clocks, insertion             2.342 to 2.691  0.889 to 1.003  3.0
+Lane clocks, skew                  at most 0.094   at most 0.053   0.5
+Scan domains from their mean       -0.176 to       -0.175 to       1.0
+(shift)                            +0.058          +0.049
+=================================  ==============  ==============  ==========
+
+The arrivals on extracted wires, which the port budgets count from, are
+given in the integration description, Section 4.
 
 14. Verification
 ================

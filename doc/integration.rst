@@ -1,0 +1,399 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst   Perak-DPRX placement in the chip
+.. ----------------------------------------------------------------------------
+
+=====================================
+Perak-DPRX integration
+=====================================
+
+1. Design
+=========
+
+Perak-DPRX is delivered as one flat hard block, ``perak_dprx``, in sky130hd.
+It holds its standard cells, eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, the clock trees and 22 scan chains. The block is supplied through
+its met5 straps (``VPWR`` and ``VGND``) and uses met1 to met4 for signals.
+Its function, ports and registers are given in the design specification and
+in the interface description (Perak-DPRX ports and registers). The block is
+not yet signed off. The whole sign-off run at commit f292876 ended open on
+the mutation score of the testbench alone (Perak-DPRX, Status).
+
+Every figure in this document names the run that made it. Where a table is
+introduced as coming from one run, each figure in it is from that run. The
+main figures of the block are listed below, from the whole sign-off run at
+commit f292876.
+
+===============================  ======================================
+Figure                           Value
+===============================  ======================================
+Die                              3,377.32 x 2,110.72 um (7.129 mm2)
+Core                             3,336.84 x 2,067.20 um, origin at
+                                 (20.24, 21.76) um
+Cells after synthesis            62,672
+Registers                        18,586
+Cells placed in the layout       83,366
+Standard cell area               981,324 um2
+SRAM area                        2,276,308 um2
+Power, typical corner            170.5 mW (estimate, Section 8)
+Worst setup slack, both modes    +1.240 ns (func, ss)
+Worst hold slack, both modes     +0.094 ns (func and shift, ff)
+===============================  ======================================
+
+2. Outline and pins
+===================
+
+The die is a rectangle with its origin at the south-west corner. The logic
+lies in the west half and the SRAM array in two columns against the east
+edge (design specification, Section 13). The east edge has no pins.
+
+The pins of each group are listed below with the span of their centres along
+the edge, in um from the die origin, as placed in the f292876 layout. Pins on
+met3 are 1.36 um apart, and pins on met2 0.92 um apart. Within a group, bit 0
+of a bus lies at the west or south end.
+
+=====  ==========================================  =====  ======================
+Edge   Pins, in order from the west or south end   Layer  Span (um)
+=====  ==========================================  =====  ======================
+west   lane_b1_data[39:0], lane_b1_rst_n,          met3   y 407.66 to 517.82
+       lane_b1_clk, lane_b1_data[79:40]
+west   lane_b0 group, same order                   met3   y 743.58 to 853.74
+west   lane_a1 group, same order                   met3   y 1,089.02 to 1,199.18
+west   lane_a0 group, same order                   met3   y 1,592.22 to 1,702.38
+south  pclk, presetn, apb_psel, apb_penable,       met2   x 1,242.69 to 1,318.13
+       apb_pwrite, apb_pready, apb_pslverr,
+       apb_paddr, apb_pwdata, apb_prdata
+south  scan_clk, scan_mode, scan_en, scan_in,      met2   x 1,659.45 to 1,701.77
+       scan_out
+south  freq_word, freq_strobe, core_rst_n,         met2   x 3,037.61 to 3,068.89
+       core_clk
+north  pix0_rgb, pix0_de, pix0_hs, pix0_vs         met2   x 2,504.93 to 2,523.33
+north  pix1_rgb, pix1_de, pix1_hs, pix1_vs         met2   x 3,308.09 to 3,326.49
+=====  ==========================================  =====  ======================
+
+Pixel port 0 lies above the west SRAM column and pixel port 1 above the east
+column. The core clock group ends 308 um short of the south-east corner.
+
+3. Power
+========
+
+3.1 Grid and supply pins
+------------------------
+
+The block's supply pins are its horizontal met5 straps. Inside the block,
+met1 rails join vertical met4 straps, which join the met5 straps. Over each
+SRAM the met5 straps cross the macro's met4 ``vccd1`` and ``vssd1`` rings and
+are joined to them. The SRAMs need no other supply connection. The
+straps of the f292876 layout are listed below, in um from the die origin.
+
+==============  =================  =================
+Item            VGND               VPWR
+==============  =================  =================
+Layer           met5               met5
+Width           3.2                3.2
+Pitch           40.8               40.8
+First centre    y 31.96            y 52.36
+Offset          10.2 above the     30.6 above the
+                core's south edge  core's south edge
+Last centre     y 2,071.96         y 2,051.56
+Straps          51                 50
+Length          x 20.24 to         x 20.24 to
+                3,357.08           3,357.08
+==============  =================  =================
+
+The chip's grid joins the block on met5, with chip straps laid over
+the block's straps at the same width, pitch and centres. The block's straps
+stop 20.24 um inside the die edge at the west and east ends. Inside the
+block, the met4 straps are 1.6 um wide, one of each net every 54.28 um.
+
+3.2 IR drop
+-----------
+
+Static IR drop is limited to 3% of the supply on each rail. The block's
+share, from the whole sign-off run at f292876, is listed below. It was
+computed with each met5 strap pin of the block taken as an ideal supply. It
+therefore covers only the drop from the straps down to the cells.
+
+======  ==========  ========  ===============================================
+Rail    Drop        Share     Worst point
+======  ==========  ========  ===============================================
+VPWR    0.941 mV    0.052%    u_line_buffer_1.u_bank2 at (2,202.25, 806.83)
+VGND    0.940 mV    0.052%    u_line_buffer_1.u_bank0 at (2,202.25, 296.23)
+======  ==========  ========  ===============================================
+
+The chip keeps the rest of the limit, 2.95% of 1.8 V (53.1 mV) on each rail,
+from its supply to the block's met5 straps. That share must also cover the
+drop along the straps themselves, which the block's figure takes as zero. In
+the same run the block drew 170.5 mW at the typical corner, of which the
+SRAMs took 75.5 mW (Section 8).
+
+4. Clocks
+=========
+
+Seven clocks enter the block. Each functional clock passes a clock mux
+(``u_clock_mux_*``) beside its pin, which selects ``scan_clk`` when
+``scan_mode`` is 1, and then drives its tree. The entry points in the f292876
+layout are listed below.
+
+============  ======  ====================  ==================================
+Clock         Edge    Pin centre (um)       Tree
+============  ======  ====================  ==================================
+core_clk      south   x 3,068.89            trunk and taps over the west half
+                                            and the SRAM channels
+lane_a0_clk   west    y 1,647.98            lane A0 front end and buffer
+lane_a1_clk   west    y 1,144.78            lane A1 front end and buffer
+lane_b0_clk   west    y 799.34              lane B0 front end and buffer
+lane_b1_clk   west    y 463.42              lane B1 front end and buffer
+pclk          south   x 1,242.69            APB registers, south-west
+scan_clk      south   x 1,659.45            balanced to the six clock muxes
+============  ======  ====================  ==================================
+
+The insertion of each tree is given below, from the whole sign-off run at
+f292876 on extracted wires. Insertion is the mean arrival at the tree's
+registers, taken midway between early and late arrival, and skew is the
+latest register less the earliest. The port column gives how far the port
+registers of the clock lie from that mean, as sign-off reports it. The
+SRAM clock pins are not counted. The tree targets themselves are judged on
+the project's clock report (design specification, Section 13.5).
+
+============  =========  =======  ========  =========  =======  ========
+Clock         ss mean    ss skew  ss port   ff mean    ff skew  ff port
+============  =========  =======  ========  =========  =======  ========
+core_clk      3.505 ns   0.397    0.127     1.337 ns   0.163    0.047
+lane_a0_clk   2.579 ns   0.117    0.013     0.936 ns   0.048    0.016
+lane_a1_clk   2.633 ns   0.083    0.028     0.941 ns   0.036    0.012
+lane_b0_clk   2.442 ns   0.139    0.046     0.876 ns   0.036    0.011
+lane_b1_clk   2.348 ns   0.115    0.036     0.853 ns   0.037    0.014
+pclk          2.094 ns   0.075    0.036     0.736 ns   0.058    0.041
+scan_clk      4.530 ns   0.546    0.260     1.704 ns   0.268    0.140
+============  =========  =======  ========  =========  =======  ========
+
+The scan clock figures are in the shift mode, over all 18,586 registers.
+
+5. Port timing
+==============
+
+Each port budget counts from the arrival of its clock at the block's
+registers, taken as the register nearest the mean insertion of Section 4 at
+each corner, and not from the clock pin. An input may change no earlier than
+that arrival and must be stable within its maximum delay after it. An output
+changes after that arrival and gives the chip its maximum delay for wire and
+capture ahead of the next edge, and the chip's receiver may need no hold
+time past the arrival of the launching edge. A source or receiver clocked at
+the edge at the clock pin is therefore early by the insertion, which must be
+taken from these budgets or balanced in the chip's tree.
+
+The budgets and the worst slack inside the block are listed below, from the
+whole sign-off run at f292876. Setup slack is the worst at ss and hold slack
+the worst at ff.
+
+==================  ===========  ====  ===========  ===========  ========  =======
+Ports               Clock        Dir   Max (ns)     Min (ns)     Setup     Hold
+==================  ===========  ====  ===========  ===========  ========  =======
+lane_X_data         lane_X_clk   in    5.9 (40%)    0.0          +6.166    +0.124
+pixN_*              core_clk     out   5.6 (45%)    0.0          +3.447    +0.422
+freq_word,          core_clk     out   4.4 (35%)    0.0          +4.760    +0.591
+freq_strobe
+apb inputs          pclk         in    11.0 (55%)   0.0          +2.537    +0.125
+apb outputs         pclk         out   11.0 (55%)   0.0          +5.744    +0.536
+scan_in, scan_out   none         both  12.0         not checked  +8.913    n/a
+resets              none         in    12.0         not checked  +7.219    n/a
+==================  ===========  ====  ===========  ===========  ========  =======
+
+In the functional mode ``scan_in`` and ``scan_out`` are bounded as
+asynchronous ports, and each reset is bounded to its synchronizers. The
+budgets of the shift mode are in Section 7. Inputs are timed with a
+``sky130_fd_sc_hd__buf_4`` as their driver and outputs with 10 fF of load.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through two-flop reset
+synchronizers in the domains that it clears. The synchronizers are listed
+below. A lane reset and ``core_rst_n`` are combined ahead of the
+synchronizers of that lane's elastic buffer, and either one clears both
+sides of it.
+
+=============  ====================================  ============================
+Reset          Synchronized on                       Clears
+=============  ====================================  ============================
+core_rst_n     core_clk                              the core units, the
+                                                     frequency word to
+                                                     626,349,397
+core_rst_n     pclk                                  APB end of the
+                                                     configuration handshake
+lane_X_rst_n   lane_X_clk                            lane X front end
+lane_X_rst_n   lane_X_clk and core_clk, combined     both sides of elastic
+or core_rst_n  with the other reset                  buffer X
+presetn        pclk                                  APB registers
+=============  ====================================  ============================
+
+The resets need no order among themselves, and each may be applied alone
+with the others released (design specification, Section 2.2). A release
+takes effect at the second rising edge of the synchronizer's clock. At power
+up the order below is recommended, so that no domain leaves reset on an
+unsettled clock:
+
+1. Hold all six resets low. The frequency word takes its reset value as soon as
+   ``core_rst_n`` is low, with or without ``core_clk``, and the
+   synthesizer can start from it.
+2. Release ``core_rst_n`` once ``core_clk`` is stable.
+3. Release each ``lane_X_rst_n`` once its PHY's clock is stable, and
+   ``presetn`` once ``pclk`` runs.
+
+An APB access to a core-backed register ends with PSLVERR until the release
+of ``core_rst_n`` has reached ``pclk`` (interface description, Section 1.4).
+While ``scan_mode`` is 1 the synchronizer outputs are held inactive, and
+the resets then have no effect on the registers.
+
+7. Test
+=======
+
+7.1 Scan ports and chains
+-------------------------
+
+Each ``scan_in`` bit feeds the chain of the same number, which ends at the
+``scan_out`` bit of that number. The chains are listed below, with their
+lengths from the scan shift simulation of the f292876 layout.
+
+=========  ========  ============  ===========================================
+Chains     Domain    Flops         Clock mux
+=========  ========  ============  ===========================================
+0 to 12    core      961 or 962    ``u_clock_mux_core``
+13, 14     lane_a0   691 each      ``u_clock_mux_lane_a0``
+15, 16     lane_a1   691 each      ``u_clock_mux_lane_a1``
+17, 18     lane_b0   691 each      ``u_clock_mux_lane_b0``
+19, 20     lane_b1   691 each      ``u_clock_mux_lane_b1``
+21         pclk      557           ``u_clock_mux_pclk``
+=========  ========  ============  ===========================================
+
+Chains 0, 2, 5, 7 and 10 hold 961 flops and the other core chains 962. The
+22 chains hold 18,586 flops, which are all the registers of the block. The
+SRAMs are not in any chain.
+
+7.2 Entering shift
+------------------
+
+Shift is entered and left as follows:
+
+1. With ``scan_clk`` low, set ``scan_mode`` to 1. The six clock muxes then
+   pass ``scan_clk`` and the reset synchronizer outputs are held inactive.
+2. Set ``scan_en`` to 1 and shift on ``scan_clk`` at up to 20 MHz (50 ns).
+   The longest chain takes 962 cycles to load.
+3. Set ``scan_en`` to 0 for capture cycles on ``scan_clk``.
+4. To leave test, stop ``scan_clk``, set ``scan_mode`` to 0 and apply all
+   six resets.
+
+The clock muxes are plain cell muxes, and a change of ``scan_mode`` can pass
+a short clock pulse. The state held at the entry is therefore lost. The
+registers hold scan data after a test, and the block must be reset before
+functional use. While ``scan_mode`` is 1 the pixel ports, ``freq_word`` and
+``freq_strobe`` carry scan data, and the synthesizer must ignore them.
+
+7.3 Shift timing
+----------------
+
+In the shift mode the data ports are timed against ``scan_clk``, counted
+from its mean arrival at the registers (Section 4). The budgets are listed
+below, with the worst slack from the whole sign-off run at f292876.
+
+==========================  ======  =========  ========  ========  =======
+Ports                       Dir     Max (ns)   Min (ns)  Setup     Hold
+==========================  ======  =========  ========  ========  =======
+scan_in, lane data, APB     in      20.0       0.0       +22.439   +0.111
+scan_out, pixel ports,      out     20.0       0.0       +25.347   +0.423
+freq_*, APB
+==========================  ======  =========  ========  ========  =======
+
+8. SRAMs
+========
+
+The SRAM macro has a timing view at the typical corner only (1.8 V, 25 C).
+The assumptions made for it are listed below. Each figure that rests on them
+is an estimate.
+
+======================  =====================================================
+Item                    Assumption
+======================  =====================================================
+Timing at ss and ff     the typical view, derated by 10% late and early
+Address and mask slew   held to the block's 0.75 ns limit in place of the
+                        macro's 0.04 ns, the edge of its tables
+Power                   4.44 mW each from the typical view at the workload
+                        run, plus 5 mW each added by the block's limits,
+                        9.44 mW each and 75.5 mW for all eight
+Antenna                 0.06 um2 of gate area taken for each input by the
+                        layout's antenna repair, since the macro's LEF gives
+                        none
+======================  =====================================================
+
+The power figures above are from the whole sign-off run at f292876, in which
+the worst address slew at an SRAM was 0.484 ns at ss. The SRAM paths must be
+checked again with characterized slow and fast views when these exist.
+
+9. Routing over the block
+=========================
+
+The block's signals use met1 to met4, and met5 carries only its supply
+straps. The abstract obstructs all layers from li1 to met5 over the whole
+outline, and the chip must not route across the block. Chip signals reach the
+block only at its pins, from outside the outline.
+
+10. Views
+=========
+
+The views are built from the routed layout with::
+
+    make final
+    make views
+
+The files are written to ``build/views`` and are listed below.
+
+==========================  ===================================================
+File                        Content
+==========================  ===================================================
+perak_dprx.gds              layout with the SRAM layouts merged in
+perak_dprx.lef              abstract: outline, pins, obstruction over li1 to
+                            met5
+perak_dprx_ss.lib           timing model at ss 1.60 V 100 C, functional mode
+perak_dprx_ff.lib           timing model at ff 1.95 V -40 C, functional mode
+perak_dprx.v                netlist with scan chains, clock trees and buffers
+perak_dprx_ss.spef          parasitics at ss, maximum RC
+perak_dprx_ff.spef          parasitics at ff, minimum RC
+func.sdc, shift.sdc         constraints of both modes
+func_model_ss.sdc,          the functional constraints that each model was
+func_model_ff.sdc           written from, without driving cells
+==========================  ===================================================
+
+Each timing model was written in a session of one corner, because with
+both corners loaded the fast model took the slow corner's clock to output.
+The driving cells are left out of the models, since they name the slow
+library. Path exceptions given with a through point or an end point were
+also left out, which can make a model tighter than the block. There is no
+model of the shift mode, so chip-level shift timing must use the netlist,
+the parasitics and ``shift.sdc``. The constraint files read the port-budget procedure
+(``at_mean_arrival``) from the sign-off installation, which must be present
+where they are read.
+
+11. Not checked
+===============
+
+The items below were not checked, or rest on estimates, in the whole
+sign-off run at f292876:
+
+* DRC treated the SRAMs as black boxes, and density was not checked.
+* LVS treated the SRAMs as black boxes.
+* The antenna rules were not checked at the SRAM inputs.
+* Timing through the SRAMs, their power and the IR drop rest on the SRAM's
+  typical view (Section 8).
+* The IR drop is static, with ideal supplies at the met5 straps. Dynamic
+  drop was not analysed.
+* Power was computed with activity from the workload run without cell
+  delays, so glitch power is left out.
+* The equivalence proofs compared the layout with ``scan_en`` and
+  ``scan_mode`` at 0 only. The chains themselves were checked by the scan
+  shift simulation.
+* The proof of the layout against the RTL left 34 of 56,336 compare points
+  (free segment maps of the line buffers) to 64 random runs of 20,000
+  cycles.
+
+No chip-level run has used the views. The join of the chip's grid to the
+straps, the abstract and the timing models have not been tried in a chip.
