@@ -4,7 +4,7 @@
 
 CHECKS_DIR = $(BUILD)/checks
 
-.PHONY: checks gray_bus_check four_state scan_shift
+.PHONY: checks gray_bus_check four_state scan_shift layout_fault
 
 # Each check runs even when an earlier one fails.
 checks:
@@ -78,3 +78,14 @@ scan_shift: $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv
 	SCAN_SIMULATE="$(call simulate_gates,scan_shift_tb)" \
 	    tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) \
 	    $(CHECKS_DIR)/scan_shift$(if $(SCAN_BREAK),_broken) $(SCAN_BREAK)
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# A fault script edits the built layout in place, so it is run only in a
+# copy of the project: make layout_fault FAULT=tests/faults/NAME.tcl
+FAULT ?=
+
+layout_fault:
+	LAYOUT_DIR=$(LAYOUT_DIR) $(PLACE_AND_ROUTE) $(FAULT)

@@ -121,3 +121,46 @@ plusargs = ["+test=bank_meet", "+test=drop_reuse", "+test=overflow",
             "+test=reference_behind", "+test=selection", "+test=lost_vbid",
             "+test=line0_order_a", "+test=line0_order_b", "+test=restart",
             "+test=late_join"]
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# A copy may not keep file dates, so each command marks its built input as
+# old with -o, and make runs the check alone instead of the layout flow.
+
+# The Gray bus fault is planted in the SPEF files of the final stage, named on
+# the command line, so that it does not rely on an earlier sign-off run.
+[[fault]]
+name    = "slow_gray_bit"
+build   = "python3 tests/faults/slow_gray_bit.py"
+command = "make -o build/layout/final.def gray_bus_check GRAY_BUS_SPEF_SS=build/layout/final_ss.spef GRAY_BUS_SPEF_FF=build/layout/final_ff.spef"
+says    = "gray bus: u_elastic_a0 write_gray: skew"
+needs   = ["build/layout/final.def", "build/layout/final_ss.spef", "build/layout/final_ff.spef"]
+
+[[fault]]
+name    = "open_scan_link"
+build   = "python3 tests/faults/open_scan_link.py"
+command = "make -o build/layout/final.v scan_shift"
+says    = "pclk          557         0  FAIL"
+needs   = ["build/layout/final.v"]
+
+[[fault]]
+name    = "pslverr_reset"
+patch   = "tests/faults/pslverr_reset.patch"
+command = "make four_state"
+says    = "apb_pslverr = x"
+
+[[fault]]
+name    = "late_clock_leaf"
+build   = "make layout_fault FAULT=tests/faults/late_clock_leaf.tcl"
+command = "make -o build/layout/cts.odb clock_report_cts"
+says    = "3.0/0.5   miss"
+needs   = ["build/layout/cts.odb"]
+
+[[fault]]
+name    = "turned_sram"
+build   = "python3 tests/faults/turned_sram.py"
+command = "make -o build/layout/scan_stitch.odb floorplan_check"
+says    = "MISS  u_line_buffer_1.u_bank1.u_macro orientation S"
+needs   = ["build/layout/scan_stitch.def", "build/layout/scan_swap.def"]
