@@ -96,7 +96,7 @@ if {$mode eq "func"} {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {__(clk)?(buf|inv)[a-z0-9]*_[0-9]+$|dlclkp} $master]} {
+            if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate)[a-z0-9]*_[0-9]+$|dlclkp} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending {*}[[$output getNet] getITerms]
@@ -110,6 +110,16 @@ if {$mode eq "func"} {
         }
         if {[llength $latencies($domain)] == 0} { stage_failed "scan_clk reaches no registers of $domain" }
         lappend all {*}$latencies($domain)
+    }
+
+    # A register that the walk missed would drop out of the figures unseen,
+    # so every register clock pin of scan_clk must have been reached.
+    set register_pins {}
+    foreach pin [all_registers -clock scan_clk -clock_pins] {
+        if {[string match */CLK [get_full_name $pin]]} { lappend register_pins $pin }
+    }
+    if {[llength $all] != [llength $register_pins]} {
+        stage_failed "the walk from the clock muxes reached [llength $all] of [llength $register_pins] register clock pins of scan_clk"
     }
     set overall [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     foreach domain {core lane_a0 lane_a1 lane_b0 lane_b1 pclk} {
