@@ -301,6 +301,39 @@ global_connect
 detailed_placement
 
 # ============================================================================
+# Leaf buffer sizing
+# ============================================================================
+
+# Sized ahead of the padding, so that the pads count the faster leaves
+set leaf_steps [concat $clock_leaf_buffers [list $clock_buffer]]
+for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [$block getInsts] {
+        set step [lsearch -exact $leaf_steps [[$inst getMaster] getName]]
+        if {$step < 0 || $step == [llength $leaf_steps] - 1} { continue }
+        set net [output_net $inst]
+        if {$net eq "NULL"} { continue }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+            set load [[$iterm getInst] getMaster]
+            if {[$load isBlock] || [is_clock_gate $load]} { continue }
+            set pin [timing_pin "[[$iterm getInst] getName]/CLK"]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$worst > $clock_leaf_slew} {
+            $inst swapMaster [$db findMaster [lindex $leaf_steps [expr {$step + 1}]]]
+            incr resized
+        }
+    }
+    puts "clock: round $round, $resized leaf buffers sized up"
+    if {$resized == 0} { break }
+    global_connect
+    detailed_placement
+}
+
+# ============================================================================
 # Tap and gate padding
 # ============================================================================
 

@@ -243,6 +243,16 @@ set core_branch_weight   1.5
 # extra level above.
 set clock_cluster_options {-sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 80}
 
+# With clusters of 24 the builder hung 20 to 24 registers on a clkbuf_8 and
+# 9 to 14 on a clkbuf_4, and the routed clock pins reached 140 ps at tt,
+# against 102 ps with its own clusters of 8 to 10. Each leaf buffer whose
+# registers see more than this slew at ss on estimated wires is sized up a
+# step. Leaf slews at ss were about 1.5 times those at tt, and routed ones
+# 0.85 to 0.98 times the estimate, so 0.18 ns stands for about 115 ps at tt
+# once routed.
+set clock_leaf_slew      0.18
+set clock_leaf_rounds    2
+
 # A unit with more sinks than this gets several taps, and no tap takes more,
 # because the tree below a tap of 1,300 sinks took 1.7 ns at ss against
 # 1.0 ns for 180.
