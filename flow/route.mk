@@ -7,7 +7,7 @@ ROUTE_COMMON = flow/route_common.tcl constraints/shift.sdc
 
 KLAYOUT = klayout -zz
 
-.PHONY: $(ROUTE_STAGES) gds final views stage_reports clock_report_cts pictures
+.PHONY: $(ROUTE_STAGES) gds final views view_record stage_reports clock_report_cts pictures
 
 # ============================================================================
 # Stages
@@ -47,29 +47,85 @@ final: gds
 # ============================================================================
 
 # GDS, LEF abstract, Liberty models at ss and ff, netlist, parasitics and
-# both modes' constraints, gathered in one folder. Each Liberty model is
-# written in a session of its own.
-VIEW_DIR = $(BUILD)/views
+# both modes' constraints, gathered in one folder. Each Liberty model and
+# each mode's constraints are written in a session of their own.
+VIEW_DIR   = $(BUILD)/views
+VIEW_FILES = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
-$(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP).lef: flow/views.tcl $(LAYOUT_DIR)/final.odb
+view_session = mkdir -p $(VIEW_DIR); \
+    VIEW_DIR=$(VIEW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) $(1) \
+        $(PLACE_AND_ROUTE) $(2) > $(VIEW_DIR)/$(3).log 2>&1 \
+        || { tail -n 30 $(VIEW_DIR)/$(3).log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP).lef &: flow/views.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call view_session,VIEW_CORNER=ss,flow/views.tcl,views_ss)
+
+$(VIEW_DIR)/$(TOP)_ff.lib: flow/views.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) $(LAYOUT_COMMON)
+	$(call view_session,VIEW_CORNER=ff,flow/views.tcl,views_ff)
+
+$(VIEW_DIR)/$(TOP)_%.sdc: flow/view_sdc.tcl constraints/%.sdc $(LAYOUT_DIR)/final.odb $(LAYOUT_COMMON)
+	$(call view_session,VIEW_MODE=$*,flow/view_sdc.tcl,view_sdc_$*)
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final_%.spef
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=ss VIEW_DIR=$(VIEW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-	    $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEW_DIR)/views_ss.log 2>&1 \
-	    || { tail -n 30 $(VIEW_DIR)/views_ss.log; exit 1; }
+	cp $< $@
 
-$(VIEW_DIR)/$(TOP)_ff.lib: flow/views.tcl $(LAYOUT_DIR)/final.odb
+$(VIEW_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=ff VIEW_DIR=$(VIEW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-	    $(PLACE_AND_ROUTE) flow/views.tcl > $(VIEW_DIR)/views_ff.log 2>&1 \
-	    || { tail -n 30 $(VIEW_DIR)/views_ff.log; exit 1; }
+	cp $< $@
 
-views: $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.gds
-	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
-	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(TOP).v
-	cp $(LAYOUT_DIR)/final_ss.spef $(VIEW_DIR)/$(TOP)_ss.spef
-	cp $(LAYOUT_DIR)/final_ff.spef $(VIEW_DIR)/$(TOP)_ff.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	ls -l $(VIEW_FILES)
+
+# ============================================================================
+# View record
+# ============================================================================
+
+# The views are timed in a fresh timer that reads them with the kit's
+# Liberty alone, once with their own parasitics and once with sign-off's,
+# and the Liberty models are timed as a chip level would see them. The
+# record compares these with the layout and with sign-off's reports.
+VIEW_RECORD_DIR = $(BUILD)/view_record
+VIEW_SIGNOFF    = $(BUILD)/signoff/$(TOP)
+VIEW_TIMER      = sta -no_splash -exit
+
+VIEW_CELL_LIB_ss = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+VIEW_CELL_LIB_ff = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+VIEW_SRAM_LIB    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+VIEW_SIGNOFF_ss  = ss_100C_1v60
+VIEW_SIGNOFF_ff  = ff_n40C_1v95
+
+VIEW_RUNS = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+VIEW_RECORD_INPUTS = $(foreach run,$(VIEW_RUNS),$(VIEW_RECORD_DIR)/flat_$(run).txt $(VIEW_RECORD_DIR)/spef_$(run).txt) \
+                     $(VIEW_RECORD_DIR)/model_ss.txt $(VIEW_RECORD_DIR)/model_ff.txt
+
+run_mode   = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
+
+view_timer = mkdir -p $(VIEW_RECORD_DIR); \
+    VIEW_DIR=$(VIEW_DIR) VIEW_REPORT=$(1) VIEW_SRAM_LIB=$(VIEW_SRAM_LIB) $(2) \
+        $(VIEW_TIMER) $(3) > $(1:.txt=.log) 2>&1 \
+        || { tail -n 20 $(1:.txt=.log); exit 1; }
+
+$(VIEW_RECORD_DIR)/flat_%.txt: scripts/view_timing.tcl $(VIEW_FILES)
+	$(call view_timer,$@,VIEW_MODE=$(call run_mode,$*) VIEW_CORNER=$(call run_corner,$*) \
+	    VIEW_CELL_LIB=$(VIEW_CELL_LIB_$(call run_corner,$*)),scripts/view_timing.tcl)
+
+$(VIEW_RECORD_DIR)/spef_%.txt: scripts/view_timing.tcl $(VIEW_FILES)
+	$(call view_timer,$@,VIEW_MODE=$(call run_mode,$*) VIEW_CORNER=$(call run_corner,$*) \
+	    VIEW_CELL_LIB=$(VIEW_CELL_LIB_$(call run_corner,$*)) \
+	    VIEW_SPEF=$(VIEW_SIGNOFF)/parasitics/$(VIEW_SIGNOFF_$(call run_corner,$*)).spef,scripts/view_timing.tcl)
+
+$(VIEW_RECORD_DIR)/model_%.txt: scripts/view_model.tcl $(VIEW_FILES)
+	$(call view_timer,$@,VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_CELL_LIB_$*),scripts/view_model.tcl)
+
+view_record: $(VIEW_RECORD_INPUTS) $(LAYOUT_DIR)/final.def scripts/view_record.py
+	python3 scripts/view_record.py --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
+	    --signoff $(VIEW_SIGNOFF) --runs $(VIEW_RECORD_DIR) --out $(VIEW_RECORD_DIR)/record.txt
 
 # ============================================================================
 # Reports
