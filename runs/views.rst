@@ -172,7 +172,7 @@ scan_clk     u_unpack_b.g_stream[0].u_parser.u_packet            u_elastic_a1.u_
              .result_line[4]
 ===========  ==================================================  =========================================
 
-The fresh session is OpenSTA with the kit's cell Liberty and the SRAM's
+The fresh session is the layout flow's timer, linked from Liberty alone, with the kit's cell Liberty and the SRAM's
 Liberty, the view netlist, the view parasitics and the view constraints, and
 nothing else. It fails if a constraint matches nothing, as it did for a
 reference pin renamed on purpose. The same session was run a second time
