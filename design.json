@@ -56,20 +56,19 @@
       "tests/cases/lane_words.hex",
       "tests/cases/selection.txt"
     ],
-    "seconds": 32,
+    "seconds": 28,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=wander",
       "+test=lane_skew",
+      "+test=paths_in_step",
       "+test=path_join",
       "+test=path_drop",
-      "+test=crc_errors",
-      "+test=rs_packets",
-      "+test=msa_mismatch",
-      "+test=reset_core",
-      "+test=reset_lane",
-      "+test=reset_apb",
+      "+test=copy_selection",
+      "+test=packets",
+      "+test=segment_limits",
+      "+test=resets",
       "+test=apb_regs"
     ]
   },

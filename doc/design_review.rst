@@ -30,7 +30,7 @@ of each at the as-built layout.
      - serious
      - Fourteen 144-word segments in the same 2,016 words, and a fixed read
        deadline.
-     - Bench run ``wander`` (overflow flag never set); line-slot models in
+     - Bench scenario ``wander`` (overflow flag never set); line-slot models in
        ``model/`` at the deadline.
    * - DR-2
      - Whole MSAs compared: each source measures Mvid against its own link
@@ -39,7 +39,7 @@ of each at the as-built layout.
      - serious
      - Only the timing fields are compared. A path that is down is left out.
        The pixel clock loop follows the shown path.
-     - Bench runs ``crc_errors`` (different Mvid, CRC errors on the primary)
+     - Bench scenarios ``crc_errors`` (different Mvid, CRC errors on the primary)
        and ``msa_mismatch``.
    * - DR-3
      - A two-word deskew window covers about 2 symbols in the worst phase, so
@@ -47,7 +47,7 @@ of each at the as-built layout.
      - serious
      - Deskew holds back the early lane's buffer reads and shifts only by the
        sub-word offset.
-     - Bench run ``lane_skew`` (0, 8 and 16 symbols over all eight BS phases).
+     - Bench scenario ``lane_skew`` (0, 8 and 16 symbols over all eight BS phases).
    * - DR-4
      - The output phase depends on which path came up first, so one join
        order shows black lines and the other overflows.
@@ -55,7 +55,7 @@ of each at the as-built layout.
      - Selection at the later result or the deadline. A path is admitted at
        the next vertical blank, where the frame phase is taken from the
        earlier admitted path.
-     - Bench run ``path_join`` (A first and B first).
+     - Bench scenario ``path_join`` (A first and B first).
    * - DR-5
      - The two ends of the configuration handshake had different resets, so
        ``presetn`` alone faked a commit and ``core_rst_n`` alone lost or
@@ -63,14 +63,14 @@ of each at the as-built layout.
      - serious
      - Both ends and the transfer register are reset by ``core_rst_n`` only.
        A commit during the core's reset ends with PSLVERR.
-     - Bench runs ``reset_apb`` and ``reset_core`` (odd and even commit
+     - Bench scenarios ``reset_apb`` and ``reset_core`` (odd and even commit
        counts, access in the first cycle after reset).
    * - DR-6
      - At depth 6 the pointer round trip fills the elastic buffer with no
        ppm offset.
      - moderate
      - Depth 8, 10 or 12 only (raised to 10 and 12 by R2-5 below).
-     - Bench run ``lane_skew`` at 16 symbols and +300 ppm, no overflow.
+     - Bench scenario ``lane_skew`` at 16 symbols and +300 ppm, no overflow.
    * - DR-7
      - A single core clock tap at the centre of the west half gives 4 to 5 ns
        of insertion at the slow corner and breaks the 0.7 ns skew.
@@ -119,7 +119,7 @@ was checked against the specification, and each held.
      - A path's result counts as missing, and so failed, at the end of that
        path's horizontal blanking (its next BE). The deadline remains only
        for a path that has stopped.
-     - Bench run ``crc_errors`` (B's CRC packets never arrive, overflow flag
+     - Bench scenario ``crc_errors`` (B's CRC packets never arrive, overflow flag
        never set); message model in ``model/``.
    * - R2-2
      - The frequency word had no reset value or bound, so an MSA of another
@@ -128,7 +128,7 @@ was checked against the specification, and each held.
      - serious
      - Reset value 626,349,397. The word, trim included, is held from 1%
        below nominal up to 80 MHz, and a word out of range is refused.
-     - Bench run ``msa_mismatch`` (an out-of-range MSA leaves the word);
+     - Bench scenario ``msa_mismatch`` (an out-of-range MSA leaves the word);
        unit test of ``pixel_clock_loop``.
    * - R2-3
      - A deadline timed from the earlier path's CRC result can expire before
@@ -137,7 +137,7 @@ was checked against the specification, and each held.
      - serious
      - The deadline is timed from the reference path's line start, at 2,096
        cycles, which covers the latest result at 1,968.
-     - Bench runs ``wander`` and ``crc_errors`` with the CRC packet placed
+     - Bench scenarios ``wander`` and ``crc_errors`` with the CRC packet placed
        at either end of the blanking.
    * - R2-4
      - Deskew sees both streams' BS symbols and can pair stream 0's BS on one
@@ -146,7 +146,7 @@ was checked against the specification, and each held.
      - serious
      - An alignment is accepted only when the next SR symbols of both lanes
        coincide. Otherwise the search starts again from the next BS.
-     - Bench run ``lane_skew`` (BS of both streams in one MTP, then a lane
+     - Bench scenario ``lane_skew`` (BS of both streams in one MTP, then a lane
        falling 8 symbols further behind, after which path A must lose and
        find its alignment again); unit test of ``path_deskew``.
    * - R2-5

@@ -192,6 +192,12 @@ FLAGS      7:6     underflow (line shown black): stream 0, stream 1
 FLAGS and the counters are cleared by ``core_rst_n`` and by a commit with
 CLEAR_COUNTERS set. ``presetn`` does not clear them.
 
+At path skews above 656 cycles a copy whose CRC result comes after its
+deadline counts as missing, so LINE_ERROR also counts lines shown from a
+failing reference copy while the other path's copy passed. The segment
+overflow flag is then set when the path ahead of the reference finds no free
+segment. No field reports the skew itself (specification, Section 9.9).
+
 2.3 Configuration commit
 ------------------------
 

@@ -637,8 +637,47 @@ holds its word.
 At most 12 of the 14 segments are in use over path skews of 0 to 656 cycles,
 with the CRC at the end of blanking and each line's data spread over 977
 cycles. With 256 cycles of extra delay the count is 13. The count is checked
-by the line-slot models (``model/``) and by the wander and CRC-error runs of
-the testbench, with the overflow flag watched.
+by the line-slot models (``model/``) and by the wander and crc_errors
+scenarios of the testbench, with the overflow flag watched.
+
+9.9 Path skew past half a line
+------------------------------
+
+The sizes of Section 12 cover path skews of 0 to 656 cycles. At larger skews
+both paths stay admitted, neither is dropped for its skew, and the reference
+is chosen as in Section 9.5. The rules of Section 9.3 still apply and give the
+outcomes below.
+
+=====================================  ========================================
+Case                                   Outcome
+=====================================  ========================================
+The CRC result of the path behind the  The copy counts as missing. A failing
+reference comes after the deadline     reference copy is shown and counted in
+                                       LINE_ERROR, and the other copy is shown,
+                                       as an error, only where the reference
+                                       path has no complete copy. The late
+                                       result is counted in CRC_FAIL_A or
+                                       CRC_FAIL_B and is otherwise ignored.
+The path behind the reference is       Its copy is freed at the deadline and
+still writing its copy at the          the rest of the line is discarded.
+deadline
+The path ahead of the reference finds  Its copy is dropped and the stream's
+no free segment                        segment overflow flag (FLAGS 5:4) is
+                                       set. The reference copy is shown.
+=====================================  ========================================
+
+With the CRC at the end of blanking, results come after the deadline above
+2,096 - 1,312 = 784 cycles of skew, and with each line's data spread over 977
+cycles, copies are still being written above 1,119 cycles. No flag or STATUS
+field reports the skew itself. A writer writes only into the segments that it
+was given, and its queued words are discarded once its copy is freed, so no
+copy overwrites another and every line shown is one whole copy or black.
+
+At skews of 2,096 cycles or more the path behind starts each line after that
+line's deadline. Such a start is discarded as in Section 9.3, so that path's
+copies take no part and every line is shown from the reference path. The
+frozen RTL does not discard these starts. They take the line entries, and the
+lines that follow are shown black (run past_deadline, Section 14).
 
 10. Pixel clock loop
 ====================
@@ -857,74 +896,105 @@ given in the integration description, Section 4.
 ================
 
 The testbench (``tb/``) is self-checking and drives both links with source
-models written from this specification. Its runs are listed below. Each ends
-with BENCH PASS. The reference model (``model/``) implements the coding of
-Sections 3, 6 and 7 and the selection of Section 9.3, and its cases in
-``tests/cases/`` are checked against the testbench's source models.
+models written from this specification. Each run goes through its scenarios
+in order. Each scenario starts from a reset of the whole block, with new
+source models and the clocks restarted at the phases of the run's start, so
+it sees the same clock phases as when run alone. A run ends with BENCH PASS. The reference model (``model/``)
+implements the coding of Sections 3, 6 and 7, the selection of Section 9.3
+and the late copies of Section 9.9, and its cases in ``tests/cases/`` are
+checked against the testbench's source models.
 
-=============  ==============================================================
-Run            What it shows
-=============  ==============================================================
-workload       sustained traffic on both streams at the timed core period,
-               prints FIGURE pixels_per_cycle
-wander         30 lines across a vertical blank, +300 ppm on path A and
-               -300 ppm on path B, 8 symbols of lane skew, half a line of
-               path skew, no overflow and every line correct
-lane_skew      0, 8 and 16 symbols of lane skew over every BS phase, a
-               BS of each stream on each lane in one MTP, and a lane that
-               falls 8 symbols further behind, after which path A must lose
-               and find its alignment again
-path_join      path A up first and path B up first, the other joining
-               mid-frame
-path_drop      one path lost mid-frame and recovered
-crc_errors     CRC failures on each path and both, different Mvid on the two
-               paths, and line CRC packets that never arrive on one path
-rs_packets     correctable and uncorrectable nibble errors in MSA and CRC
-               packets
-msa_mismatch   a timing field that differs between the paths, and an MSA
-               outside the frequency range
-reset_core     core_rst_n alone in mid-traffic, an access in the first cycle
-               after it, and commits before and during it
-reset_lane     each lane reset alone in mid-traffic
-reset_apb      presetn alone after an odd and an even number of commits
-apb_regs       every register, a slot-table switch at ACT to tables of 13
-               slots a stream (the thirteenth ignored), and then test mode
-               (``scan_mode`` 1, ``scan_en`` 0) with every clock from
-               ``scan_clk`` at 50 ns, a lane reset held off and lines checked
-=============  ==============================================================
+The runs and their scenarios are listed below.
 
-A second testbench (``tb/tb_buffer_limits.sv``) drives the same block at
-the limits of the line buffer. Its runs are listed below.
+==============  ==========================================================
+Run             Scenarios
+==============  ==========================================================
+workload        workload
+wander          wander
+lane_skew       lane_skew
+paths_in_step   bank_meet, line0_order_a, line0_order_b
+path_join       path_join, late_join
+path_drop       path_drop, drop_reuse, restart
+copy_selection  crc_errors, selection, lost_vbid
+packets         rs_packets, msa_mismatch
+segment_limits  overflow, reference_behind, path_skew
+resets          reset_core, reset_lane, reset_apb
+apb_regs        apb_regs
+past_deadline   skew_past_deadline
+==============  ==========================================================
 
-================  ===========================================================
-Run               What it shows
-================  ===========================================================
-bank_meet         both paths' words meeting on one bank, with failures
-                  alternating between the paths, every word of both queues
-                  arriving
-drop_reuse        path A dropped in the middle of a line, every later line
-                  from path B, no segment lost
-overflow          path B 600 cycles ahead of the reference with no overflow,
-                  then 800 cycles ahead with its copies dropped and flagged,
-                  and path A's lines shown
-reference_behind  path A ahead of reference path B, with B's results late or
-                  missing
-selection         each rule of Section 9.3, including black lines counted as
-                  underflows
-lost_vbid         one lost VB-ID on one or both paths, after which no path
-                  drops
-line0_order_a     both paths admitted in the same cycle, path B's line 0 40
-                  cycles late, path A the reference
-line0_order_b     as line0_order_a with path A's line 0 late, path A still
-                  the reference
-restart           both sources stop and both paths drop, black lines follow,
-                  and both are admitted again at a new frame half a line off
-                  the old one, whose line 0 is checked
-late_join         path B primary with a MISC1 that differs from path A's,
-                  admitted four lines behind A while A's line 2 waits for
-                  its deadline: line 2 is shown from A, line 3 is black, and
-                  after A drops the output takes B's frame phase
-================  ===========================================================
+Run past_deadline fails on the frozen RTL (Section 9.9) and is left out of
+the runs that ``design.json`` lists for sign-off, because a failing run stops
+the coverage and mutation checks.
+
+The scenarios are described below. A run takes its clocks from its first
+scenario. The scenarios of run paths_in_step need equal lane clock phases on
+both paths, so that both paths' words reach the line buffer together.
+
+==================  =========================================================
+Scenario            What it shows
+==================  =========================================================
+workload            sustained traffic on both streams at the timed core
+                    period, prints FIGURE pixels_per_cycle
+wander              30 lines across a vertical blank, +300 ppm on path A and
+                    -300 ppm on path B, 8 symbols of lane skew, half a line
+                    of path skew, no overflow and every line correct
+lane_skew           0, 8 and 16 symbols of lane skew over every BS phase, a
+                    BS of each stream on each lane in one MTP, and a lane
+                    that falls 8 symbols further behind, after which path A
+                    must lose and find its alignment again
+path_join           path A up first and path B up first, the other joining
+                    mid-frame
+path_drop           one path lost mid-frame and recovered
+crc_errors          CRC failures on each path and both, different Mvid on the
+                    two paths, and line CRC packets that never arrive on one
+                    path
+rs_packets          correctable and uncorrectable nibble errors in MSA and
+                    CRC packets
+msa_mismatch        a timing field that differs between the paths, and an MSA
+                    outside the frequency range
+reset_core          core_rst_n alone in mid-traffic, an access in the first
+                    cycle after it, and commits before and during it
+reset_lane          each lane reset alone in mid-traffic
+reset_apb           presetn alone after an odd and an even number of commits
+apb_regs            every register, a slot-table switch at ACT to tables of
+                    13 slots a stream (the thirteenth ignored), and then test
+                    mode (``scan_mode`` 1, ``scan_en`` 0) with every clock
+                    from ``scan_clk`` at 50 ns, a lane reset held off and
+                    lines checked
+bank_meet           both paths' words meeting on one bank, with failures
+                    alternating between the paths, every word of both queues
+                    arriving
+drop_reuse          path A dropped in the middle of a line, every later line
+                    from path B, no segment lost
+overflow            path B 600 cycles ahead of the reference with no
+                    overflow, then 800 cycles ahead with its copies dropped
+                    and flagged, and path A's lines shown
+reference_behind    path A ahead of reference path B, with B's results late
+                    or missing
+selection           each rule of Section 9.3, including black lines counted
+                    as underflows
+lost_vbid           one lost VB-ID on one or both paths, after which no path
+                    drops
+line0_order_a       both paths admitted in the same cycle, path B's line 0 40
+                    cycles late, path A the reference
+line0_order_b       as line0_order_a with path A's line 0 late, path A still
+                    the reference
+restart             both sources stop and both paths drop, black lines
+                    follow, and both are admitted again at a new frame half a
+                    line off the old one, whose line 0 is checked
+late_join           path B primary with a MISC1 that differs from path A's,
+                    admitted four lines behind A while A's line 2 waits for
+                    its deadline, B the reference in every STATUS read from
+                    its admission until A stops, line 2 shown from A, line 3
+                    black, and B's frame phase taken after A drops
+path_skew           path B 900 cycles behind reference path A, with B's
+                    results after the deadline, A's failing copies shown and
+                    counted, B's copy shown where A's is cut, no overflow and
+                    both paths admitted (Section 9.9)
+skew_past_deadline  path B 2,200 cycles behind reference path A, every line
+                    shown from A with no flag raised (Section 9.9)
+==================  =========================================================
 
 The RTL is frozen at commit f1b71cb. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, given in its

@@ -18,6 +18,9 @@ CHOICE_NAMES = {PATH_A: "A", PATH_B: "B", BLACK: "black"}
 Copy = namedtuple("Copy", "admitted result complete")
 Choice = namedtuple("Choice", "path line_error underflow")
 
+# Core cycles after the reference path's line start
+READ_DEADLINE = 2096
+
 
 def select_copy(primary, copies, timing_differs):
     """Choose the copy of one line.
@@ -43,3 +46,20 @@ def select_copy(primary, copies, timing_differs):
         if copies[path].complete:
             return Choice(path, True, False)
     return Choice(BLACK, False, True)
+
+
+def lagging_copy(skew, result, result_cycle, last_word_cycle):
+    """The copy of an admitted path that runs skew cycles behind the
+    reference, as the selection finds it at the deadline.
+
+    result is the CRC result that the path sends, and result_cycle and
+    last_word_cycle are the cycles of that result and of the copy's last
+    word after the path's own line start. A result after the deadline is
+    MISSING, and a copy still being written then is freed, so it is not
+    complete. A line start after the deadline is discarded, which leaves no
+    copy at all.
+    """
+    complete = skew + last_word_cycle < READ_DEADLINE
+    if not complete or skew + result_cycle > READ_DEADLINE:
+        result = MISSING
+    return Copy(True, result, complete)

@@ -474,6 +474,35 @@ def test_selection_bad_input():
         raise AssertionError("accepted %r" % (copies,))
 
 
+def test_selection_past_half_a_line():
+    select = selection.select_copy
+    failed = Copy(True, selection.FAIL, True)
+    cut = Copy(True, selection.MISSING, False)
+
+    # Result of path B in time at 500 cycles, after the deadline at 900
+    in_time = selection.lagging_copy(500, selection.PASS, 1304, 1000)
+    late = selection.lagging_copy(900, selection.PASS, 1304, 1000)
+    late_failed = selection.lagging_copy(900, selection.FAIL, 1304, 1000)
+    assert in_time == Copy(True, selection.PASS, True)
+    assert late == Copy(True, selection.MISSING, True)
+    assert late_failed == Copy(True, selection.MISSING, True)
+    assert select(selection.PATH_A, (failed, in_time), False) == (selection.PATH_B, False, False)
+    assert select(selection.PATH_A, (failed, late), False) == (selection.PATH_A, True, False)
+    assert select(selection.PATH_A, (cut, late), False) == (selection.PATH_B, True, False)
+    assert select(selection.PATH_A, (failed, late_failed), False) == (selection.PATH_A, True, False)
+
+    # Still being written at the deadline
+    unfinished = selection.lagging_copy(1200, selection.PASS, 1304, 1000)
+    assert unfinished == Copy(True, selection.MISSING, False)
+    assert select(selection.PATH_A, (cut, unfinished), False) == (selection.BLACK, False, True)
+
+    # Line start after the deadline, discarded
+    discarded = selection.lagging_copy(selection.READ_DEADLINE, selection.PASS, 0, 0)
+    assert discarded == Copy(True, selection.MISSING, False)
+    assert select(selection.PATH_A, (failed, discarded), False) == (selection.PATH_A, True, False)
+    assert select(selection.PATH_A, (cut, discarded), False) == (selection.BLACK, False, True)
+
+
 # ============================================================================
 # Runner without pytest
 # ============================================================================

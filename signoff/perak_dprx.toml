@@ -109,20 +109,6 @@ from   = ["u_apb_regs.snapshot_held"]
 reason = "the status snapshot is held while its toggle crosses, and the APB side copies it after that"
 
 # ============================================================================
-# Line buffer bench
-# ============================================================================
-
-[[extra_bench]]
-top      = "tb_buffer_limits"
-files    = ["tb/tb_link_pkg.sv", "tb/tb_source_pkg.sv", "tb/tb_check_pkg.sv",
-            "tb/tb_apb_if.sv", "tb/tb_apb_pkg.sv", "tb/link_source.sv",
-            "tb/pixel_checker.sv", "tb/tb_buffer_limits.sv"]
-plusargs = ["+test=bank_meet", "+test=drop_reuse", "+test=overflow",
-            "+test=reference_behind", "+test=selection", "+test=lost_vbid",
-            "+test=line0_order_a", "+test=line0_order_b", "+test=restart",
-            "+test=late_join"]
-
-# ============================================================================
 # Faults
 # ============================================================================
 

@@ -13,7 +13,7 @@ module tb_perak_dprx;
   import tb_apb_pkg::*;
 
   // ==========================================================================
-  // STATUS fields
+  // STATUS and FLAGS fields
   // ==========================================================================
   function automatic logic [31:0] locked(input int lane);
     return 32'(1) << lane;
@@ -39,8 +39,24 @@ module tb_perak_dprx;
     return 32'(1) << (16 + stream);
   endfunction
 
-  localparam logic [31:0] STATUS_ALL_UP  = 32'h00003FFF;
-  localparam logic [31:0] STATUS_LINK_UP = 32'h000000FF;
+  localparam logic [31:0] STATUS_ALL_UP    = 32'h00003FFF;
+  localparam logic [31:0] STATUS_LINK_UP   = 32'h000000FF;
+  localparam logic [31:0] STATUS_ADMITTED  = 32'h00003C00;
+  localparam logic [31:0] STATUS_REFERENCE = 32'h0000C000;
+  localparam logic [31:0] FLAGS_OVERFLOW   = 32'h00000030;
+
+  function automatic logic [31:0] admitted_bits(input bit path_a, input bit path_b);
+    return {18'b0, path_b, path_a, path_b, path_a, 10'b0};
+  endfunction
+
+  function automatic logic [31:0] reference_bits(input bit path);
+    return path ? STATUS_REFERENCE : 32'h0;
+  endfunction
+
+  function automatic logic [31:0] stream_bits(input int shift, input bit stream_0,
+                                              input bit stream_1);
+    return {30'b0, stream_1, stream_0} << shift;
+  endfunction
 
   // ==========================================================================
   // Clocks and resets
@@ -66,38 +82,50 @@ module tb_perak_dprx;
   logic scan_en         = 0;
 
   // Edges are placed from a running real time, so that a few ppm of offset
-  // survive the 1 ps time step.
+  // survive the 1 ps time step. Clearing clocks_on stops every clock low
+  // within half a period, and setting it again restarts them with the same
+  // phases as at time 0, so that each scenario of a run sees the clock
+  // phases of its first cycle alone.
   initial begin : core_clock
     real edge_time;
-    wait (clocks_on);
-    edge_time = $realtime + core_period / 2.0;
     forever begin
-      #(edge_time - $realtime);
-      if (!scan_clocks) core_clk = ~core_clk;
-      edge_time += core_period / 2.0;
+      wait (clocks_on);
+      edge_time = $realtime + core_period / 2.0;
+      while (clocks_on) begin
+        #(edge_time - $realtime);
+        if (!scan_clocks && clocks_on) core_clk = ~core_clk;
+        edge_time += core_period / 2.0;
+      end
+      core_clk = 0;
     end
   end
 
   initial begin : apb_clock
     real edge_time;
-    wait (clocks_on);
-    edge_time = $realtime + 1.3 + pclk_period / 2.0;
     forever begin
-      #(edge_time - $realtime);
-      if (!scan_clocks) pclk = ~pclk;
-      edge_time += pclk_period / 2.0;
+      wait (clocks_on);
+      edge_time = $realtime + 1.3 + pclk_period / 2.0;
+      while (clocks_on) begin
+        #(edge_time - $realtime);
+        if (!scan_clocks && clocks_on) pclk = ~pclk;
+        edge_time += pclk_period / 2.0;
+      end
+      pclk = 0;
     end
   end
 
   for (genvar l = 0; l < 4; l++) begin : lane_clock
     initial begin
       real edge_time;
-      wait (clocks_on);
-      edge_time = $realtime + lane_phase[l] + lane_period[l] / 2.0;
       forever begin
-        #(edge_time - $realtime);
-        if (!scan_clocks) lane_clk[l] = ~lane_clk[l];
-        edge_time   += lane_period[l] / 2.0;
+        wait (clocks_on);
+        edge_time = $realtime + lane_phase[l] + lane_period[l] / 2.0;
+        while (clocks_on) begin
+          #(edge_time - $realtime);
+          if (!scan_clocks && clocks_on) lane_clk[l] = ~lane_clk[l];
+          edge_time   += lane_period[l] / 2.0;
+        end
+        lane_clk[l] = 0;
       end
     end
   end
@@ -230,13 +258,18 @@ module tb_perak_dprx;
   // One SR per 512 MTPs of eight lane words, in core cycles
   localparam longint SR_PERIOD_TICKS = 4854;
 
+  // A run is a list of scenarios, and test_name holds the one under way.
+  // The MTP phases of the scenarios in PHASE_ORDER follow their place in it.
+  string  run_name;
   string  test_name;
-  string  RUN_NAMES [$] = '{"workload", "wander", "lane_skew", "path_join", "path_drop", "crc_errors",
-                            "rs_packets", "msa_mismatch", "reset_core", "reset_lane", "reset_apb",
-                            "apb_regs"};
-  longint start_index = 752;
-  int     shown_lines = 20;
-  real    watchdog_ns = 0.0;
+  string  PHASE_ORDER [$] = '{"workload", "wander", "lane_skew", "path_join", "path_drop",
+                              "crc_errors", "rs_packets", "msa_mismatch", "reset_core",
+                              "reset_lane", "reset_apb", "apb_regs"};
+  longint start_index       = 752;
+  int     shown_lines       = 20;
+  bit     registers_planned = 0;
+  real    watchdog_ns       = 0.0;
+  real    watchdog_at       = 0.0;
 
   function automatic longint line_tick(input longint index);
     return GRID_TICK + (index - start_index) * H_TOTAL;
@@ -292,6 +325,41 @@ module tb_perak_dprx;
   function automatic void plan_both_fail(input int stream, input int line);
     plan_pixel_error(0, stream, line, 1);
     plan_pixel_error(1, stream, line, 2);
+  endfunction
+
+  // Expected register contents at the end of a scenario
+  logic [31:0] flags_expected = 32'h0;
+  int          crc_fail_min [2][2];
+  int          crc_fail_max [2][2];
+
+  function automatic int plan_key(input int stream, input int line);
+    return stream * 100000 + int'(FIRST_SHOWN) + line;
+  endfunction
+
+  // A failing copy is counted in CRC_FAIL of its path
+  function automatic void plan_fail(input int path, input int stream, input int line,
+                                    input int count = 1);
+    source[path].pixel_error_plan[plan_key(stream, line)] = count;
+    crc_fail_min[path][stream]++;
+    crc_fail_max[path][stream]++;
+  endfunction
+
+  function automatic void plan_missing(input int path, input int stream, input int line);
+    source[path].crc_plan[plan_key(stream, line)] = CRC_DROP;
+  endfunction
+
+  // Whether the CRC packet of a cut line counts as a failure is left open
+  function automatic void plan_cut(input int path, input int stream, input int line,
+                                   input int pair);
+    source[path].cut_plan[plan_key(stream, line)] = pair;
+    crc_fail_max[path][stream]++;
+  endfunction
+
+  // A VB-ID pair error: the line is counted but never written. Whether its
+  // CRC packet then counts as a failure is left open.
+  function automatic void plan_unwritten(input int path, input int stream, input int line);
+    source[path].header_error_plan[plan_key(stream, line)] = 1;
+    crc_fail_max[path][stream]++;
   endfunction
 
   task automatic start_sources(input bit path_a = 1, input bit path_b = 1);
@@ -662,9 +730,25 @@ module tb_perak_dprx;
   endtask
 
   // ==========================================================================
-  // Run settings
+  // Restart and late join timing
   // ==========================================================================
-  // The runs are kept short because the design costs the same per simulated
+  // The new frame of restart lies RESTART_SHIFT cycles off the old line grid
+  localparam int RESTART_LINE  = 20;
+  localparam int RESTART_SHIFT = H_TOTAL / 2 + 4;
+
+  // Path B of late_join runs LATE_JOIN_LINES lines and LATE_JOIN_SHIFT
+  // cycles behind path A
+  localparam int LATE_JOIN_LINES = 4;
+  localparam int LATE_JOIN_SHIFT = 320;
+
+  // Path A must stay admitted until line 2's read has started, because its
+  // drop ends the MSA difference. It stops ahead of its line 3 CRC packets.
+  localparam int LATE_JOIN_STOP  = 1140;
+
+  // ==========================================================================
+  // Scenario settings
+  // ==========================================================================
+  // Scenarios are kept short because the design costs the same per simulated
   // microsecond whatever the traffic. The first SR follows the second line's
   // BS, and framing ends at the next SR, 4.85 lines after the sources start.
   // The MSA on line 798 then brings each path up, and line 799 admits it.
@@ -679,9 +763,9 @@ module tb_perak_dprx;
     source[0].mtp_phase     = 3;
     source[1].mtp_phase     = 6;
 
-    // MTP boundaries fall at a different symbol of the word in each run
-    for (int r = 0; r < RUN_NAMES.size(); r++)
-      if (RUN_NAMES[r] == test_name) begin
+    // MTP boundaries fall at a different symbol of the word in each scenario
+    for (int r = 0; r < PHASE_ORDER.size(); r++)
+      if (PHASE_ORDER[r] == test_name) begin
         source[0].mtp_phase = r % 8;
         source[1].mtp_phase = (r * 3 + 5) % 8;
       end
@@ -689,8 +773,9 @@ module tb_perak_dprx;
     source[1].crc_position  = '{1250, 1200};
     source[0].stream_offset = '{0, 45};
     source[1].stream_offset = '{0, 45};
-    start_index = V_TOTAL - 8;
-    shown_lines = 8;
+    start_index       = V_TOTAL - 8;
+    shown_lines       = 8;
+    registers_planned = 0;
     for (int p = 0; p < 2; p++) source[p].msa_lines = '{V_TOTAL - 2};
 
     case (test_name)
@@ -749,6 +834,72 @@ module tb_perak_dprx;
         // The MTP header falls at symbol 5 on path A and 6 on path B, just
         // after the ignored thirteenth slots of the table switch
         source[0].mtp_phase = 5;
+      end
+      "bank_meet": begin
+        registers_planned = 1;
+        lane_phase = '{0.0, 4.37, 0.0, 4.37};
+        source[1].line_offset   = 5;
+        source[1].bit_offset    = source[0].bit_offset;
+        source[1].mtp_phase     = 4;
+        source[1].crc_position  = source[0].crc_position;
+        shown_lines = 10;
+      end
+      "drop_reuse": begin
+        registers_planned = 1;
+        source[1].line_offset = 300;
+        shown_lines = 22;
+      end
+      "overflow": begin
+        registers_planned = 1;
+        source[0].crc_position = '{H_TOTAL, 1100};
+        shown_lines = 16;
+      end
+      "reference_behind": begin
+        registers_planned = 1;
+        source[0].line_offset  = 200;
+        source[1].line_offset  = 0;
+        source[1].crc_position = '{H_TOTAL, 1200};
+        shown_lines = 12;
+      end
+      "selection": begin
+        registers_planned = 1;
+        source[1].line_offset = 150;
+        shown_lines = 9;
+      end
+      "lost_vbid": begin
+        registers_planned = 1;
+        source[1].line_offset = 250;
+        shown_lines = 9;
+      end
+      "line0_order_a", "line0_order_b": begin
+        registers_planned = 1;
+        lane_phase = '{0.0, 4.37, 0.0, 4.37};
+        source[1].line_offset  = 0;
+        source[1].bit_offset   = source[0].bit_offset;
+        source[1].mtp_phase    = source[0].mtp_phase - 3;
+        source[1].crc_position = source[0].crc_position;
+        shown_lines = 4;
+      end
+      "restart": begin
+        registers_planned = 1;
+        for (int p = 0; p < 2; p++) source[p].msa_lines = '{V_TOTAL - 6, V_TOTAL - 2};
+        shown_lines = RESTART_LINE + 5;
+      end
+      "late_join": begin
+        registers_planned = 1;
+        source[1].line_offset = LATE_JOIN_LINES * H_TOTAL + LATE_JOIN_SHIFT;
+        source[1].msa[0].misc1 = 1;
+        source[1].msa[1].misc1 = 1;
+        shown_lines = 10;
+      end
+      "skew_past_deadline": begin
+        registers_planned = 1;
+        shown_lines = 10;
+      end
+      "path_skew": begin
+        registers_planned = 1;
+        source[1].crc_position = '{H_TOTAL - 8, H_TOTAL - 8};
+        shown_lines = 12;
       end
       default: ;
     endcase
@@ -1328,6 +1479,492 @@ module tb_perak_dprx;
   endtask
 
   // ==========================================================================
+  // bank_meet
+  // ==========================================================================
+  // Both paths run from the same lane clock phases, and path B sends each
+  // line five cycles after path A and one symbol later in the MTP. Their
+  // words then reach the same bank in the same cycle many times per line,
+  // and path B's word waits a cycle each time. Each line fails on one path,
+  // which alternates, so every word of both write queues must reach its
+  // bank.
+  task automatic run_bank_meet();
+    for (int line = 0; line < shown_lines; line++) begin
+      plan_fail(line % 2, 0, line);
+      plan_fail(1 - line % 2, 1, line);
+    end
+    start_sources();
+    wait_shown(1);
+    apb.expect_status('1, STATUS_ALL_UP, "bank_meet, both paths admitted, path A the reference");
+    wait_end_of_display();
+    for (int s = 0; s < 2; s++)
+      if (check[s].lines_from[0] != 0 || check[s].lines_from[1] != 0)
+        fail($sformatf("bank_meet: stream %0d showed a failing copy", s));
+  endtask
+
+  // ==========================================================================
+  // drop_reuse
+  // ==========================================================================
+  // Path A, primary and reference, stops in the middle of line 3's pixel
+  // data. Its part of line 3 is dropped with the path and line 3 comes from
+  // path B, which then carries every line alone. Eighteen more lines must
+  // pass with no segment overflow, so every segment of the dropped copies
+  // has been freed and reused.
+  task automatic run_drop_reuse();
+    plan_fail(1, 0, 1);
+    plan_fail(1, 1, 2);
+    start_sources();
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP, "drop_reuse, both paths");
+    wait_line(FIRST_SHOWN + 3, 600);
+    source[0].stop_path(1);
+    set_admitted(0, 2);
+    wait_line(FIRST_SHOWN + 5);
+    set_admitted(0, 0);
+    apb.expect_status(STATUS_ADMITTED | STATUS_REFERENCE | 32'h300,
+                      admitted_bits(0, 1) | reference_bits(1) | 32'h200,
+                      "drop_reuse, path A dropped and path B the reference");
+    wait_end_of_display();
+  endtask
+
+  // ==========================================================================
+  // overflow
+  // ==========================================================================
+  // Path A stays the reference while path B's lines move ahead of it, 600
+  // cycles and then 800. Each line's segments are then held from B's word
+  // 0 until A's result selects the line, and the reader of the line before
+  // frees one segment every 256 cycles from its deadline. At 600 cycles the
+  // count reaches 14 with no overflow. At 800 B's third request of a line
+  // comes while 14 are held, so B loses that copy and A's is shown. Once B
+  // is back at 400 cycles ahead, A fails and B's copies must carry the
+  // lines again. Lines 3 to 6 fail on B in stream 0 and have no result from
+  // B in stream 1, and A's stream 0 results come after its next line start.
+  task automatic run_overflow();
+    for (int line = 3; line <= 6; line++) begin
+      plan_fail(1, 0, line);
+      plan_missing(1, 1, line);
+    end
+    for (int line = 13; line < shown_lines; line++) begin
+      plan_fail(0, 0, line);
+      plan_fail(0, 1, line);
+    end
+    start_sources();
+    wait_line(FIRST_SHOWN + 1);
+    source[1].line_offset -= 800;
+    wait_shown(1);
+    apb.expect_status('1, STATUS_ALL_UP, "overflow, path B ahead of the reference");
+    wait_shown(7, -H_TOTAL / 2);
+    apb.expect_read(REG_FLAGS, 32'h0, '1, "overflow FLAGS, 14 segments with B 600 cycles ahead");
+    source[1].line_offset -= 200;
+    wait_line(FIRST_SHOWN + 11);
+    source[1].line_offset += 400;
+    flags_expected = FLAGS_OVERFLOW;
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP, "overflow, both paths still admitted");
+  endtask
+
+  // ==========================================================================
+  // reference_behind
+  // ==========================================================================
+  // Path B starts first and is the reference, then path A's lines move 600
+  // cycles ahead of it. B's results come late, after its next line start in
+  // stream 0 and not at all in stream 1, so A's complete copies wait while B
+  // opens the next line. Lines that fail on B must come from A, and the
+  // segments must still suffice.
+  task automatic run_reference_behind();
+    set_checkers(0, 1);
+    for (int line = 4; line <= 9; line++) begin
+      plan_fail(1, 0, line);
+      plan_missing(1, 1, line);
+    end
+    start_sources();
+    wait_line(FIRST_SHOWN + 1);
+    source[0].line_offset -= 800;
+    wait_shown(1);
+    apb.expect_status('1, STATUS_ALL_UP | STATUS_REFERENCE, "reference_behind, path B the reference");
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP | STATUS_REFERENCE, "reference_behind, after the move");
+  endtask
+
+  // ==========================================================================
+  // selection
+  // ==========================================================================
+  // Path B is primary. The results of each line are combined as listed, and
+  // one line of stream 0 has two incomplete copies.
+  task automatic run_selection();
+    apb.settle();
+    apb.commit(32'h7, 0, "selection, PRIMARY = B");
+    set_checkers(1, 0);
+
+    // Stream 0
+    plan_fail(1, 0, 1);                               // primary fails, A passes
+    plan_missing(1, 0, 2);                            // primary missing, A passes
+    plan_fail(0, 0, 3);  plan_missing(1, 0, 3);       // rule 4, B complete
+    plan_missing(0, 0, 4); plan_missing(1, 0, 4);     // rule 4, both missing
+    plan_cut(1, 0, 5, 300); plan_fail(0, 0, 5);       // rule 5, A's failing copy
+    plan_cut(0, 0, 7, 200); plan_cut(1, 0, 7, 900);   // no complete copy
+
+    // Stream 1
+    plan_fail(0, 1, 1);                               // other fails, B passes
+    plan_fail(0, 1, 2); plan_fail(1, 1, 2, 2);        // both fail, B shown
+    plan_missing(0, 1, 3); plan_fail(1, 1, 3);        // B fails, A missing
+    plan_missing(1, 1, 4); plan_cut(0, 1, 4, 500);    // B missing and alone complete
+    plan_missing(1, 1, 5); plan_fail(0, 1, 5);        // rule 4, B missing
+    plan_cut(1, 1, 6, 1000); plan_missing(0, 1, 6);   // rule 5, A missing
+
+    flags_expected = stream_bits(6, 1, 0);
+    start_sources();
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP, "selection, both paths");
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP, "selection, both paths still admitted");
+    if (check[0].lines_black != 1 || check[1].lines_black != 0)
+      fail($sformatf("selection: %0d and %0d black lines, expected 1 and 0",
+                     check[0].lines_black, check[1].lines_black));
+  endtask
+
+  // ==========================================================================
+  // lost_vbid
+  // ==========================================================================
+  // A line whose VB-ID pair is lost counts in the line number but is not
+  // written. Both paths lose it on stream 0 line 3, so that line has no copy
+  // and is black, and path A alone loses stream 1 line 6. Each path still
+  // sends a BS on every line, so none may drop.
+  task automatic run_lost_vbid();
+    plan_unwritten(0, 0, 3);
+    plan_unwritten(1, 0, 3);
+    plan_unwritten(0, 1, 6);
+    flags_expected = stream_bits(6, 1, 0);
+    start_sources();
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP, "lost_vbid, both paths");
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP, "lost_vbid, both paths still admitted");
+    if (check[0].lines_black != 1 || check[1].lines_black != 0)
+      fail($sformatf("lost_vbid: %0d and %0d black lines, expected 1 and 0",
+                     check[0].lines_black, check[1].lines_black));
+  endtask
+
+  // ==========================================================================
+  // line0_order_a and line0_order_b
+  // ==========================================================================
+  // Path B's MTPs start three symbols early, which cancels the three extra
+  // slots that its BS waits, so both paths' lines reach the line buffer in
+  // the same cycle and both are admitted together at line 799.
+  // One path then starts line 0 40 cycles late. Path A, chosen when both
+  // were admitted in the same cycle, must stay the reference of both
+  // streams whichever line 0 comes first, and every line is checked.
+  task automatic run_line0_order(input int late_path);
+    start_sources();
+    wait_line(V_TOTAL - 2, H_TOTAL / 2);
+    source[late_path].line_offset += 40;
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP | reference_bits(0),
+                      $sformatf("%s, path A the reference with path %s late at line 0",
+                                test_name, late_path ? "B" : "A"));
+    wait_end_of_display();
+  endtask
+
+  // ==========================================================================
+  // restart
+  // ==========================================================================
+  // Both sources stop after line 3 and both paths drop, so the output goes on
+  // with black lines. The sources start again twelve lines before line 0 of
+  // a new frame, which lies half a line off the old line grid. At the new
+  // vertical blank both paths are admitted and the output frame phase is
+  // taken from path A's new line 0, so the reader gives up a black line in
+  // the middle of its words and DE runs on into line 0. The port checkers
+  // cannot split that DE, so line 0 is checked here from a capture of the
+  // port, and the checkers take over at line 1. Four cycles past half a
+  // line, the reader's bank pointer of either stream is off bank 0 when the
+  // line is given up.
+  task automatic check_new_line0(input int stream, input int frame, input longint from_tick);
+    logic [17:0] rgb [$];
+    logic        de  [$];
+    logic        hs_before = 1;
+    logic        hs_now;
+    int          rise;
+    int          errors = 0;
+    int          first  = -1;
+
+    wait_tick(from_tick);
+    forever begin
+      @(posedge core_clk);
+      rgb.push_back(stream == 0 ? pix0_rgb : pix1_rgb);
+      de.push_back(stream == 0 ? pix0_de : pix1_de);
+      hs_now = stream == 0 ? pix0_hs : pix1_hs;
+      if (hs_now === 1'b1 && hs_before !== 1'b1) break;
+      hs_before = hs_now;
+      if (rgb.size() > 3 * H_TOTAL) begin
+        fail($sformatf("%s: stream %0d has no HS after the new frame start", test_name, stream));
+        return;
+      end
+    end
+
+    // HS of line 1, so pixel p of line 0 lies H_TOTAL - H_START - p earlier
+    rise = rgb.size() - 1;
+    if (rise < H_TOTAL) begin
+      fail($sformatf("%s: stream %0d HS came %0d cycles into the capture", test_name, stream,
+                     rise));
+      return;
+    end
+    for (int p = 0; p < H_WIDTH; p++) begin
+      int index = rise - H_TOTAL + H_START + p;
+      if (de[index] !== 1'b1 || rgb[index] !== link_code::pixel_value(stream, frame, 0, p)) begin
+        if (first < 0) first = p;
+        errors++;
+      end
+    end
+    if (de[rise - H_TOTAL + H_START + H_WIDTH] !== 1'b0)
+      fail($sformatf("%s: stream %0d DE still high after line 0", test_name, stream));
+    if (errors != 0)
+      fail($sformatf("%s: stream %0d line 0 of the new frame has %0d wrong pixels, first at %0d",
+                     test_name, stream, errors, first));
+
+    check[stream].lines_checked++;
+    check[stream].pixels_expected += H_WIDTH;
+    check[stream].pixels_correct  += H_WIDTH - errors;
+
+    // The checker goes on from line 1, after its HS
+    wait_tick(core_tick + 150);
+    check[stream].vs_seen        = 1;
+    check[stream].vs_hs_index    = check[stream].hs_index - V_START - 1;
+    check[stream].hs_rise_cycle  = -1;
+    check[stream].start_de_cycle = -1;
+    check[stream].current_line   = -1;
+    check[stream].last_line      = 0;
+    check[stream].de_last        = 0;
+    check[stream].hs_last        = 0;
+    check[stream].vs_last        = 0;
+    check[stream].enabled        = 1;
+  endtask
+
+  task automatic run_restart();
+    longint new_zero;
+
+    start_sources();
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP, "restart, both paths");
+    wait_line(FIRST_SHOWN + 3, 600);
+    for (int p = 0; p < 2; p++) begin
+      source[p].stop_path(1);
+      source[p].running = 0;
+      set_admitted(p, 2);
+    end
+    wait_line(FIRST_SHOWN + 6);
+    apb.expect_status(32'h3F00, 32'h0, "restart, both paths down");
+
+    // Line L of the new frame starts where line L - 800 + RESTART_LINE of
+    // the old grid would have, RESTART_SHIFT cycles later
+    new_zero = line_tick(FIRST_SHOWN + RESTART_LINE) + RESTART_SHIFT;
+    for (int p = 0; p < 2; p++) begin
+      source[p].grid_tick = new_zero;
+      source[p].grid_line = 2 * V_TOTAL;
+    end
+    wait_tick(new_zero - 12 * H_TOTAL - 200);
+    for (int p = 0; p < 2; p++) begin
+      source[p].stop_path(0);
+      source[p].start(core_tick);
+    end
+
+    // Old black lines until the new frame start
+    wait_tick(new_zero + READ_DEADLINE - 400);
+    for (int s = 0; s < 2; s++) check[s].enabled = 0;
+    set_admitted(0, 1);
+    set_admitted(1, 1);
+    flags_expected = stream_bits(6, 1, 1);
+    fork
+      check_new_line0(0, 2, core_tick);
+      check_new_line0(1, 2, core_tick);
+    join
+    apb.expect_status('1, STATUS_ALL_UP, "restart, both paths admitted again");
+    wait_end_of_display();
+    for (int s = 0; s < 2; s++)
+      if (check[s].last_line != 4)
+        fail($sformatf("restart: stream %0d ended at line %0d of the new frame, expected 4",
+                       s, check[s].last_line));
+  endtask
+
+  // ==========================================================================
+  // late_join
+  // ==========================================================================
+  // Path B is primary, and its MSAs differ from path A's in MISC1 only, which
+  // the output timing does not use. Path A is admitted alone and shows lines
+  // 0 to 2. Path B runs four lines behind A and is admitted at its own
+  // vertical blank, a quarter of a line into A's line 3, while line 2 waits
+  // for its deadline with A's copy selected. That copy must be shown. Line
+  // 3 started before the admission but is selected after it, when only B's
+  // copy counts, and B has none, so it is black. Path A then stops and
+  // drops, B becomes the reference, and the output takes its frame phase
+  // from B's line 0, which cuts the black line 4 short. Line 0 is checked
+  // from a capture of the port, and the checkers take over from line 1.
+  task automatic rejoin_at_line0(input int stream);
+    logic hs_before = 1;
+    logic hs_now;
+
+    // Old line 4 begins with the last HS ahead of the new frame start
+    while (check[stream].last_line != 3) @(posedge core_clk);
+    forever begin
+      @(posedge core_clk);
+      hs_now = stream == 0 ? pix0_hs : pix1_hs;
+      if (hs_now === 1'b1 && hs_before !== 1'b1) break;
+      hs_before = hs_now;
+    end
+    check[stream].enabled = 0;
+
+    // The cut line had no copy and counts as an underflow
+    check[stream].underflow_min++;
+    check[stream].underflow_max++;
+    check_new_line0(stream, 1, core_tick);
+  endtask
+
+  // Each stream admits path B on its own line start, so each is checked
+  // against its own bits
+  bit late_join_admitted [2] = '{0, 0};
+  int late_join_reads         = 0;
+  int late_join_reads_after   = 0;
+
+  task automatic watch_reference(input longint until_tick);
+    logic [31:0] status;
+    bit          error;
+    while (core_tick < until_tick) begin
+      apb.read(REG_STATUS, status, error);
+      late_join_reads++;
+      if ((status & admitted(0, 1)) != 0 && (status & admitted(1, 1)) != 0) late_join_reads_after++;
+      if (error) fail("late_join: STATUS read gave PSLVERR");
+      else
+        for (int s = 0; s < 2; s++) begin
+          if ((status & admitted(s, 1)) != 0) begin
+            late_join_admitted[s] = 1;
+            if ((status & (32'(1) << (14 + s))) == 0)
+              fail($sformatf("late_join: STATUS %08h, stream %0d has path B admitted but not the reference",
+                             status, s));
+          end else begin
+            if (late_join_admitted[s])
+              fail($sformatf("late_join: STATUS %08h, stream %0d no longer has path B admitted", status, s));
+            if ((status & (32'(1) << (14 + s))) != 0)
+              fail($sformatf("late_join: STATUS %08h, stream %0d has path B the reference before its admission",
+                             status, s));
+          end
+        end
+    end
+  endtask
+
+  task automatic run_late_join();
+    late_join_admitted = '{0, 0};
+    apb.settle();
+    apb.commit(32'h7, 0, "late_join, PRIMARY = B");
+    set_checkers(1, 0);
+    set_admitted(1, 0);
+    flags_expected = stream_bits(6, 1, 1);
+    start_sources();
+    wait_shown(0);
+    apb.expect_status(32'h33C00, admitted_bits(1, 0), "late_join, path A admitted alone");
+
+    // Path B admitted with differing timing fields. Path A is outside its
+    // vertical blank then, so B must become the reference of both streams
+    // in the same snapshot that first shows it admitted, and stay the
+    // reference until A stops.
+    wait_line(FIRST_SHOWN + LATE_JOIN_LINES - 1, LATE_JOIN_SHIFT - 200);
+    watch_reference(line_tick(FIRST_SHOWN + LATE_JOIN_LINES - 1) + LATE_JOIN_SHIFT + 250);
+    apb.expect_status(32'h33F00, 32'h33F00, "late_join, path B admitted with its MSAs differing");
+    watch_reference(line_tick(FIRST_SHOWN + LATE_JOIN_LINES - 1) + LATE_JOIN_STOP - 100);
+    if (!late_join_admitted[0] || !late_join_admitted[1])
+      fail("late_join: no STATUS read showed path B admitted in both streams before path A stopped");
+    $display("late_join: %0d STATUS reads around path B's admission, %0d of them with B admitted in both streams",
+             late_join_reads, late_join_reads_after);
+
+    // Line 2 is under way on both ports when path A stops
+    wait_line(FIRST_SHOWN + LATE_JOIN_LINES - 1, LATE_JOIN_STOP);
+    source[0].stop_path(1);
+    for (int s = 0; s < 2; s++) check[s].msa_differ = 1;
+    set_admitted(0, 2);
+    set_admitted(1, 1);
+
+    fork
+      rejoin_at_line0(0);
+      rejoin_at_line0(1);
+    join
+    set_checkers(1, 1);
+    set_admitted(0, 0);
+    for (int s = 0; s < 2; s++) check[s].msa_differ = 0;
+    apb.expect_status(STATUS_ADMITTED | STATUS_REFERENCE | 32'h30300,
+                      admitted_bits(0, 1) | reference_bits(1) | 32'h200,
+                      "late_join, path A dropped and path B the reference");
+    wait_end_of_display();
+    for (int s = 0; s < 2; s++)
+      if (check[s].last_line != 5)
+        fail($sformatf("late_join: stream %0d ended at line %0d of path B's frame, expected 5",
+                       s, check[s].last_line));
+  endtask
+
+  // ==========================================================================
+  // path_skew
+  // ==========================================================================
+  // Path B falls behind reference path A from 200 cycles to 900, past the
+  // 656 cycles that the segments are sized for. B's copies are complete
+  // before their deadline, but its CRC results come after it and count as
+  // missing. A line that fails on A is then shown from A as an error, and
+  // B's copy is shown, as an error, only where A has no complete copy. B's
+  // late results still count in CRC_FAIL_B. No segment may overflow, no
+  // line may be torn, and both paths stay admitted with A the reference.
+  localparam int PATH_SKEW = 900;
+
+  task automatic mark_late_results();
+    for (int line = 3; line < shown_lines; line++) begin
+      wait_line(FIRST_SHOWN + line, PATH_SKEW + 100);
+      for (int s = 0; s < 2; s++)
+        if (sent_lines[1][s][line].valid && sent_lines[1][s][line].state inside {COPY_PASS, COPY_FAIL})
+          sent_lines[1][s][line].state = COPY_MISSING;
+    end
+  endtask
+
+  task automatic run_path_skew();
+    plan_fail(0, 0, 5);
+    plan_fail(1, 0, 6);
+    plan_fail(0, 0, 7);
+    plan_cut(0, 1, 6, 400);
+    plan_fail(0, 1, 8);
+    plan_fail(1, 1, 8, 2);
+    start_sources();
+
+    // B's line 2 starts 400 cycles later and line 3 another 300
+    wait_line(FIRST_SHOWN + 1, 100);
+    source[1].line_offset += 400;
+    wait_line(FIRST_SHOWN + 2, 100);
+    source[1].line_offset += PATH_SKEW - 600;
+    fork
+      mark_late_results();
+    join_none
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP, "path_skew, both paths admitted, path A the reference");
+    wait_shown(6);
+    apb.expect_status('1, STATUS_ALL_UP, "path_skew, both paths admitted 900 cycles apart");
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP, "path_skew, both paths still admitted");
+    if (check[0].lines_from[0] != 2 || check[1].lines_from[0] != 1)
+      fail($sformatf("path_skew: %0d and %0d failing copies of path A shown, expected 2 and 1",
+                     check[0].lines_from[0], check[1].lines_from[0]));
+  endtask
+
+  // ==========================================================================
+  // skew_past_deadline
+  // ==========================================================================
+  // Path B falls 2,200 cycles behind reference path A, so each of its line
+  // starts comes after that line's deadline and must be discarded. Every
+  // line must still be shown from A, with no flag raised.
+  task automatic run_skew_past_deadline();
+    start_sources();
+    wait_line(FIRST_SHOWN + 1, 100);
+    source[1].line_offset += 1000;
+    wait_line(FIRST_SHOWN + 2, 100);
+    source[1].line_offset += 1000;
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP, "skew_past_deadline, both paths admitted, path A the reference");
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP, "skew_past_deadline, both paths still admitted");
+  endtask
+
+  // ==========================================================================
   // Counters and the end of a run
   // ==========================================================================
   task automatic expect_line_counters();
@@ -1357,77 +1994,218 @@ module tb_perak_dprx;
     return ratio;
   endfunction
 
-  task automatic report_and_finish();
+  task automatic expect_registers();
+    apb.settle();
+    apb.expect_read(REG_FLAGS, flags_expected, '1, {test_name, " FLAGS"});
+    apb.expect_counter(REG_LINE_ERROR, check[0].line_errors_min, check[0].line_errors_max,
+                       check[1].line_errors_min, check[1].line_errors_max, "LINE_ERROR");
+    apb.expect_counter(REG_UNDERFLOW, check[0].underflow_min, check[0].underflow_max,
+                       check[1].underflow_min, check[1].underflow_max, "UNDERFLOW");
+    apb.expect_counter(REG_CRC_FAIL_A, crc_fail_min[0][0], crc_fail_max[0][0],
+                       crc_fail_min[0][1], crc_fail_max[0][1], "CRC_FAIL_A");
+    apb.expect_counter(REG_CRC_FAIL_B, crc_fail_min[1][0], crc_fail_max[1][0],
+                       crc_fail_min[1][1], crc_fail_max[1][1], "CRC_FAIL_B");
+  endtask
+
+  // Line buffer scenarios check the registers against their plans, and the
+  // others check the frequency word and the BS phases.
+  int scenario_failures = 0;
+
+  task automatic finish_scenario();
     real ratio [2];
     real figure;
 
-    // Every lane that ran carried a BS at each of the eight symbol phases
-    for (int p = 0; p < 2; p++)
-      if (source[p].running)
-        foreach (source[p].bs_phase_seen[l, k])
-          if (source[p].bs_phase_seen[l][k] == 0)
-            fail($sformatf("path %0d sent no BS at phase %0d of lane %0d", p, k, l));
+    if (registers_planned) begin
+      expect_registers();
+      for (int s = 0; s < 2; s++) begin
+        port_checker c = check[s];
+        $display("stream %0d: %0d lines checked, %0d failed, %0d black, %0d and %0d failing copies of A and B shown, %0d of %0d pixels correct",
+                 s, c.lines_checked, c.lines_failed, c.lines_black, c.lines_from[0], c.lines_from[1],
+                 c.pixels_correct, c.pixels_expected);
+        if (c.lines_checked < shown_lines)
+          fail($sformatf("stream %0d: %0d lines shown, expected %0d", s, c.lines_checked, shown_lines));
+      end
+    end else begin
 
-    ratio[0] = stream_summary(0);
-    ratio[1] = stream_summary(1);
-    figure   = ratio[0] < ratio[1] ? ratio[0] : ratio[1];
-    if (freq_checks > 0)
-      $display("freq_word %0d to %0d over %0d checks (%0d off), expected %s within %0d",
-               freq_lowest, freq_highest, freq_checks, freq_misses, list_words(freq_bases),
-               freq_tolerance);
-    else
-      fail("freq_word never checked against the MSA");
-    if (test_name == "workload") begin
-      $display("FIGURE pixels_per_cycle %0.4f", figure);
-      $display("FIGURE cycles %0d", core_tick);
-      if (figure < 1.0) fail($sformatf("pixels_per_cycle %0.4f is below 1.0", figure));
+      // Every lane that ran carried a BS at each of the eight symbol phases
+      for (int p = 0; p < 2; p++)
+        if (source[p].running)
+          foreach (source[p].bs_phase_seen[l, k])
+            if (source[p].bs_phase_seen[l][k] == 0)
+              fail($sformatf("path %0d sent no BS at phase %0d of lane %0d", p, k, l));
+
+      ratio[0] = stream_summary(0);
+      ratio[1] = stream_summary(1);
+      figure   = ratio[0] < ratio[1] ? ratio[0] : ratio[1];
+      if (freq_checks > 0)
+        $display("freq_word %0d to %0d over %0d checks (%0d off), expected %s within %0d",
+                 freq_lowest, freq_highest, freq_checks, freq_misses, list_words(freq_bases),
+                 freq_tolerance);
+      else
+        fail("freq_word never checked against the MSA");
+      if (test_name == "workload") begin
+        $display("FIGURE pixels_per_cycle %0.4f", figure);
+        $display("FIGURE cycles %0d", core_tick);
+        if (figure < 1.0) fail($sformatf("pixels_per_cycle %0.4f is below 1.0", figure));
+      end
     end
+    $display("scenario %s: %0d failures", test_name, failures - scenario_failures);
+    scenario_failures = failures;
+  endtask
+
+  task automatic report_and_finish();
+    finish_scenario();
     if (failures == 0) $display("BENCH PASS");
-    else               $error("BENCH FAIL %0d failures in run %s", failures, test_name);
+    else               $error("BENCH FAIL %0d failures in run %s", failures, run_name);
     $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // Every scenario of a run starts from a full reset of the design, with new
+  // sources and checkers and the clocks restarted. The first scenario sets
+  // the clocks of the run.
+  function automatic void list_scenarios(input string run, ref string scenarios [$]);
+    case (run)
+      "workload":       scenarios = '{"workload"};
+      "wander":         scenarios = '{"wander"};
+      "lane_skew":      scenarios = '{"lane_skew"};
+      "paths_in_step":  scenarios = '{"bank_meet", "line0_order_a", "line0_order_b"};
+      "path_join":      scenarios = '{"path_join", "late_join"};
+      "path_drop":      scenarios = '{"path_drop", "drop_reuse", "restart"};
+      "copy_selection": scenarios = '{"crc_errors", "selection", "lost_vbid"};
+      "packets":        scenarios = '{"rs_packets", "msa_mismatch"};
+      "segment_limits": scenarios = '{"overflow", "reference_behind", "path_skew"};
+      "resets":         scenarios = '{"reset_core", "reset_lane", "reset_apb"};
+      "apb_regs":       scenarios = '{"apb_regs"};
+      "past_deadline":  scenarios = '{"skew_past_deadline"};
+      default:          scenarios.delete();
+    endcase
+  endfunction
+
+  task automatic run_scenario();
+    case (test_name)
+      "workload":         run_workload();
+      "wander":           run_wander();
+      "lane_skew":        run_lane_skew();
+      "path_join":        run_path_join();
+      "path_drop":        run_path_drop();
+      "crc_errors":       run_crc_errors();
+      "rs_packets":       run_rs_packets();
+      "msa_mismatch":     run_msa_mismatch();
+      "reset_core":       run_reset_core();
+      "reset_lane":       run_reset_lane();
+      "reset_apb":        run_reset_apb();
+      "apb_regs":         run_apb_regs();
+      "bank_meet":        run_bank_meet();
+      "drop_reuse":       run_drop_reuse();
+      "overflow":         run_overflow();
+      "reference_behind": run_reference_behind();
+      "selection":        run_selection();
+      "lost_vbid":        run_lost_vbid();
+      "line0_order_a":    run_line0_order(1);
+      "line0_order_b":    run_line0_order(0);
+      "restart":          run_restart();
+      "late_join":        run_late_join();
+      "path_skew":        run_path_skew();
+      "skew_past_deadline": run_skew_past_deadline();
+      default:            fail($sformatf("unknown scenario %s", test_name));
+    endcase
+  endtask
+
+  function automatic void new_models();
+    source[0] = new(0);
+    source[1] = new(1);
+    check[0]  = new(0);
+    check[1]  = new(1);
+    u_source_a.model = source[0];
+    u_source_b.model = source[1];
+    u_check_0.model  = check[0];
+    u_check_1.model  = check[1];
+  endfunction
+
+  // All resets asserted with the sources stopped, then the clocks stopped,
+  // a clean scoreboard and a new timeline
+  task automatic reset_between_scenarios();
+    source[0].running = 0;
+    source[1].running = 0;
+    check[0].enabled  = 0;
+    check[1].enabled  = 0;
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 0;
+    presetn    = 0;
+    lane_rst_n = '{0, 0, 0, 0};
+    #(2000.0);
+    clocks_on = 0;
+    #(100.0);
+
+    new_models();
+    foreach (sent_lines[p, s, l]) sent_lines[p][s][l].valid = 0;
+    core_tick      = 0;
+    freq_check_on  = 0;
+    freq_tolerance = 1024 * 64;
+    freq_checks    = 0;
+    freq_lowest    = 64'h7FFFFFFF;
+    freq_highest   = 0;
+    freq_misses    = 0;
+    range_misses   = 0;
+    strobe_misses  = 0;
+    flags_expected = 32'h0;
+    crc_fail_min   = '{'{0, 0}, '{0, 0}};
+    crc_fail_max   = '{'{0, 0}, '{0, 0}};
   endtask
 
   // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : main
-    real period_ns;
-    source[0] = u_source_a.model;
-    source[1] = u_source_b.model;
-    check[0]  = u_check_0.model;
-    check[1]  = u_check_1.model;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string scenarios [$];
+    real   period_ns;
+    real   core_set;
+    real   lanes_set [4];
+    real   phases_set [4];
+
+    new_models();
+    crc_fail_min = '{'{0, 0}, '{0, 0}};
+    crc_fail_max = '{'{0, 0}, '{0, 0}};
+    if (!$value$plusargs("test=%s", run_name)) run_name = "workload";
     if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
-    configure_run();
+    list_scenarios(run_name, scenarios);
+    if (scenarios.size() == 0) begin
+      fail($sformatf("unknown run %s", run_name));
+      $finish;
+    end
     apb = new(apb_bus, pclk_period);
-    $display("run %s: core %0.3f ns, lanes %0.5f and %0.5f ns, lines 0 to %0d of frame 1 checked",
-             test_name, core_period, lane_period[0], lane_period[2], shown_lines - 1);
-    clocks_on = 1;
-    power_on_reset();
-    check[0].enabled = 1;
-    check[1].enabled = 1;
     fork
       begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+        wait (watchdog_at > 0.0);
+        while ($realtime < watchdog_at) #(watchdog_at - $realtime);
+        fail($sformatf("watchdog in scenario %s at %0.0f ns", test_name, watchdog_at));
         report_and_finish();
       end
     join_none
-    case (test_name)
-      "workload":     run_workload();
-      "wander":       run_wander();
-      "lane_skew":    run_lane_skew();
-      "path_join":    run_path_join();
-      "path_drop":    run_path_drop();
-      "crc_errors":   run_crc_errors();
-      "rs_packets":   run_rs_packets();
-      "msa_mismatch": run_msa_mismatch();
-      "reset_core":   run_reset_core();
-      "reset_lane":   run_reset_lane();
-      "reset_apb":    run_reset_apb();
-      "apb_regs":     run_apb_regs();
-      default:        fail($sformatf("unknown run %s", test_name));
-    endcase
+
+    foreach (scenarios[i]) begin
+      test_name = scenarios[i];
+      if (i > 0) reset_between_scenarios();
+      core_set   = core_period;
+      lanes_set  = lane_period;
+      phases_set = lane_phase;
+      configure_run();
+      if (i > 0 && (core_period != core_set || lane_period != lanes_set || lane_phase != phases_set))
+        fail($sformatf("scenario %s sets other clocks than run %s", test_name, run_name));
+      $display("run %s, scenario %s: core %0.3f ns, lanes %0.5f and %0.5f ns, lines 0 to %0d of frame 1 checked",
+               run_name, test_name, core_period, lane_period[0], lane_period[2], shown_lines - 1);
+      clocks_on = 1;
+      power_on_reset();
+      check[0].enabled = 1;
+      check[1].enabled = 1;
+      watchdog_at = $realtime + watchdog_ns;
+      run_scenario();
+      if (i < scenarios.size() - 1) finish_scenario();
+    end
     report_and_finish();
   end
 
