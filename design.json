@@ -56,7 +56,7 @@
       "tests/cases/lane_words.hex",
       "tests/cases/selection.txt"
     ],
-    "seconds": 28,
+    "seconds": 29,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -69,7 +69,8 @@
       "+test=packets",
       "+test=segment_limits",
       "+test=resets",
-      "+test=apb_regs"
+      "+test=apb_regs",
+      "+test=past_deadline"
     ]
   },
   "spec": "doc/specification.rst",

@@ -245,7 +245,12 @@ This sequence changes one bit per step and wraps with one bit change.
 
 A write to a full buffer is dropped and sets the lane's sticky overflow flag,
 which reaches the core through a synchronizer, one pulse in the core domain
-for each dropped write. The core side shows the oldest entry in a head
+for each dropped write. The drop is carried as a toggle, so an even number of
+drops between two core clock edges cancels and is not reported, and drops
+while the core side is held in reset set the flag after the reset only when
+their number is odd. With both clocks running at their rates, at most one
+lane clock edge falls between two core clock edges, so no drop is lost. The
+core side shows the oldest entry in a head
 register whenever the buffer is not empty, and a read removes it. Pointers
 are compared in Gray code straight from the synchronizers. The read pointer
 counts entries copied into the head register, so with the core side stopped
@@ -675,9 +680,11 @@ copy overwrites another and every line shown is one whole copy or black.
 
 At skews of 2,096 cycles or more the path behind starts each line after that
 line's deadline. Such a start is discarded as in Section 9.3, so that path's
-copies take no part and every line is shown from the reference path. The
-frozen RTL does not discard these starts. They take the line entries, and the
-lines that follow are shown black (run past_deadline, Section 14).
+copies take no part and every line is shown from the reference path. A path
+other than the reference therefore opens a line entry only for a line that
+the reader has not yet started, counting up to half a frame (384 lines) past
+the reader's line as ahead of it. Before the reader's first line after the
+paths come up, every line counts as ahead.
 
 10. Pixel clock loop
 ====================
@@ -920,12 +927,8 @@ packets         rs_packets, msa_mismatch
 segment_limits  overflow, reference_behind, path_skew
 resets          reset_core, reset_lane, reset_apb
 apb_regs        apb_regs
-past_deadline   skew_past_deadline
+past_deadline   skew_past_deadline, skew_far_behind
 ==============  ==========================================================
-
-Run past_deadline fails on the frozen RTL (Section 9.9) and is left out of
-the runs that ``design.json`` lists for sign-off, because a failing run stops
-the coverage and mutation checks.
 
 The scenarios are described below. A run takes its clocks from its first
 scenario. The scenarios of run paths_in_step need equal lane clock phases on
@@ -994,11 +997,17 @@ path_skew           path B 900 cycles behind reference path A, with B's
                     both paths admitted (Section 9.9)
 skew_past_deadline  path B 2,200 cycles behind reference path A, every line
                     shown from A with no flag raised (Section 9.9)
+skew_far_behind     path B 3,600 cycles behind reference path A, so that its
+                    line starts come after the reader has started the next
+                    line too, every line shown from A (Section 9.9)
 ==================  =========================================================
 
-The RTL is frozen at commit f1b71cb. After the freeze an RTL change needs a
+The RTL was frozen at commit f1b71cb. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
-commit. In the whole sign-off run at f292876 both testbenches reached 96.8%
-of the RTL's lines and 95.6% of its branches, and the mutation check caught
-24 of 30 mutants over all modules, short of the 26 required, and 18 of 20
-in control logic.
+commit. One change followed, for the failing run past_deadline: a path other
+than the reference opens a line entry only for a line that the reader has
+not started (Section 9.9). With it, the twelve runs of the testbench reach
+96.8% of the RTL's lines and 96.0% of its branches, and the mutation check
+catches 24 of 30 mutants over all modules, short of the 26 required, and 18
+of 20 in control logic (sign-off run with ``--only
+lock,design,bench,coverage,mutants``).

@@ -110,6 +110,31 @@ module line_buffer
     end
   end
 
+  // A path other than the reference opens an entry only for a line that the
+  // reader has not started. A start that comes after its line was read would
+  // otherwise hold an entry that no deadline frees until the same line of
+  // the next frame. Lines up to half a frame past the reader's lie ahead.
+  logic            read_started;
+  logic [1:0][9:0] read_distance;
+  logic [1:0]      start_ahead;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      read_distance[p] = line_number[p] - read_line;
+      start_ahead[p]   = !read_started || (read_distance[p] != '0 && read_distance[p] < 10'(ACTIVE_LINES / 2));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_started <= 1'b0;
+    end else if (paths_down) begin
+      read_started <= 1'b0;
+    end else if (read_line_start) begin
+      read_started <= 1'b1;
+    end
+  end
+
   // A path that comes up is admitted at any vertical blanking line ahead of
   // line 0. The path whose vertical blank comes first while admitted leads,
   // so it becomes the reference even when the output runs from the other.
@@ -521,7 +546,7 @@ module line_buffer
             entry = 2'(e);
           end
         end
-        if (!found) begin
+        if (!found && (1'(p) == reference || start_ahead[p])) begin
           for (int e = 0; e < ENTRIES; e++) begin
             if (!found && entry_state[e] == ENTRY_IDLE && entry_state_next[e] == ENTRY_IDLE) begin
               found = 1'b1;

@@ -896,6 +896,12 @@ module tb_perak_dprx;
         registers_planned = 1;
         shown_lines = 10;
       end
+      "skew_far_behind": begin
+        registers_planned = 1;
+        source[0].line_offset = 200;
+        source[1].line_offset = 0;
+        shown_lines = 16;
+      end
       "path_skew": begin
         registers_planned = 1;
         source[1].crc_position = '{H_TOTAL - 8, H_TOTAL - 8};
@@ -1965,6 +1971,28 @@ module tb_perak_dprx;
   endtask
 
   // ==========================================================================
+  // skew_far_behind
+  // ==========================================================================
+  // Path A falls 3,600 cycles behind reference path B, so each of its line
+  // starts comes after the reader has started the next line as well. Those
+  // starts must be discarded too, and every line shown from B.
+  task automatic run_skew_far_behind();
+    set_checkers(0, 1);
+    start_sources();
+
+    // Steps two lines apart, so that no gap between A's line starts reaches
+    // the drop timeout
+    for (int step = 0; step < 4; step++) begin
+      wait_line(FIRST_SHOWN + 1 + 2 * step, 100);
+      source[0].line_offset += (step < 3) ? 1000 : 400;
+    end
+    wait_shown(0);
+    apb.expect_status('1, STATUS_ALL_UP | STATUS_REFERENCE, "skew_far_behind, both paths admitted, path B the reference");
+    wait_end_of_display();
+    apb.expect_status('1, STATUS_ALL_UP | STATUS_REFERENCE, "skew_far_behind, both paths still admitted");
+  endtask
+
+  // ==========================================================================
   // Counters and the end of a run
   // ==========================================================================
   task automatic expect_line_counters();
@@ -2079,7 +2107,7 @@ module tb_perak_dprx;
       "segment_limits": scenarios = '{"overflow", "reference_behind", "path_skew"};
       "resets":         scenarios = '{"reset_core", "reset_lane", "reset_apb"};
       "apb_regs":       scenarios = '{"apb_regs"};
-      "past_deadline":  scenarios = '{"skew_past_deadline"};
+      "past_deadline":  scenarios = '{"skew_past_deadline", "skew_far_behind"};
       default:          scenarios.delete();
     endcase
   endfunction
@@ -2110,6 +2138,7 @@ module tb_perak_dprx;
       "late_join":        run_late_join();
       "path_skew":        run_path_skew();
       "skew_past_deadline": run_skew_past_deadline();
+      "skew_far_behind":    run_skew_far_behind();
       default:            fail($sformatf("unknown scenario %s", test_name));
     endcase
   endtask
