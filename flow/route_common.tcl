@@ -154,20 +154,21 @@ proc write_stage_report {stage {notes {}}} {
     close $report_file
 }
 
-# Case analysis holds scan_en constant in both modes, and the timer then
-# gives its nets no slew, while sign-off counts them. The scan enable tree
-# reached 1.6 ns at ss behind such a net. Design-rule repair and its counts
-# run with scan_en free.
+# Case analysis holds scan_en and scan_mode constant in both modes, and the
+# timer then gives their nets no slew, while sign-off counts them. The scan
+# enable tree reached 1.6 ns at ss behind such a net, and the scan_mode net
+# to the lane clock muxes 1.37 ns. Design-rule repair and its counts run
+# with both free.
 proc with_scan_enable_free {body} {
     foreach mode {func shift} {
         set_mode $mode
-        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports {scan_en scan_mode}]
     }
     set_mode func
     set status [catch {uplevel 1 $body} result]
     foreach {mode value} {func 0 shift 1} {
         set_mode $mode
-        set_case_analysis $value [get_ports scan_en]
+        set_case_analysis $value [get_ports {scan_en scan_mode}]
     }
     set_mode func
     return -code $status $result
