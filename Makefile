@@ -35,7 +35,7 @@ PLACED_DEF          ?= $(BUILD)/layout/scan_stitch.def
 EQUIVALENCE_NETLIST ?= $(PLACED_DEF)
 LAYOUT_FINAL        ?= final
 
-.PHONY: synth eq early bench sim model signoff clean FORCE
+.PHONY: synth eq early bench sim model mutant_proofs signoff clean FORCE
 
 # ============================================================================
 # Synthesis
@@ -81,6 +81,13 @@ sim:
 
 model:
 	$(MAKE) -C model
+
+# Unbounded proofs that surviving mutants change no output of their modules,
+# outside CI (MUTANT_PROOFS=all adds the long ones)
+MUTANT_PROOFS = quick
+
+mutant_proofs:
+	tests/mutants/run.sh $(MUTANT_PROOFS)
 
 # ============================================================================
 # Sign-off
