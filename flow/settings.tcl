@@ -255,8 +255,10 @@ set clock_leaf_rounds    2
 
 # A unit with more sinks than this gets several taps, and no tap takes more,
 # because the tree below a tap of 1,300 sinks took 1.7 ns at ss against
-# 1.0 ns for 180.
-set core_tap_sink_limit  500
+# 1.0 ns for 180. After the line buffer change the APB tap took 489 sinks,
+# and as the latest group it set core_clk at 4.103 ns. With 400 the same
+# placement gave 3.834 ns and 350 gave 3.796 ns with more skew.
+set core_tap_sink_limit  400
 
 # scan_clk runs from its port to each clock mux, padded with small buffers
 # until every domain arrives within a pad of the latest. The pad delay is
