@@ -333,9 +333,12 @@ checked again with characterized slow and fast views when these exist.
 =========================
 
 The block's signals use met1 to met4, and met5 carries only its supply
-straps. The abstract obstructs all layers from li1 to met5 over the whole
-outline, and the chip must not route across the block. Chip signals reach the
-block only at its pins, from outside the outline.
+straps. The abstract obstructs li1 to met4 over the whole outline and leaves
+met5 free outside the strap pins, so that the chip's grid can join the
+straps. Chip signals must not be routed over the block on met5, because the
+straps take most of it and the block's IR figure assumes the chip's straps
+lie over its own (Section 3). Chip signals reach the block only at its pins,
+from outside the outline.
 
 10. Views
 =========
@@ -351,27 +354,34 @@ The files are written to ``build/views`` and are listed below.
 File                        Content
 ==========================  ===================================================
 perak_dprx.gds              layout with the SRAM layouts merged in
-perak_dprx.lef              abstract: outline, pins, obstruction over li1 to
-                            met5
+perak_dprx.lef              abstract: outline, pins on their edges and layers,
+                            obstruction over li1 to met4, supply pins on met5
 perak_dprx_ss.lib           timing model at ss 1.60 V 100 C, functional mode
 perak_dprx_ff.lib           timing model at ff 1.95 V -40 C, functional mode
 perak_dprx.v                netlist with scan chains, clock trees and buffers
 perak_dprx_ss.spef          parasitics at ss, maximum RC
 perak_dprx_ff.spef          parasitics at ff, minimum RC
-func.sdc, shift.sdc         constraints of both modes
-func_model_ss.sdc,          the functional constraints that each model was
-func_model_ff.sdc           written from, without driving cells
+perak_dprx_func.sdc,        constraints of both modes, written out by the
+perak_dprx_shift.sdc        timer on the built clock trees
 ==========================  ===================================================
 
 Each timing model was written in a session of one corner, because with
 both corners loaded the fast model took the slow corner's clock to output.
-The driving cells are left out of the models, since they name the slow
-library. Path exceptions given with a through point or an end point were
-also left out, which can make a model tighter than the block. There is no
-model of the shift mode, so chip-level shift timing must use the netlist,
-the parasitics and ``shift.sdc``. The constraint files read the port-budget procedure
-(``at_mean_arrival``) from the sign-off installation, which must be present
-where they are read.
+The models were written from the functional constraints without their
+driving cells, which name the slow library. Path exceptions given with an
+end point were left out by the model writer, which can make a model tighter
+than the block. The setup arcs of the models carry the block's 5% OCV, but
+the clock-to-output arcs are nominal, so a chip level must derate the
+block's delays as it does its own. There is no model of the shift mode, and
+chip-level shift timing must use the netlist, the parasitics and the shift
+constraints.
+
+The two constraint files source nothing. Each port budget of the design's
+constraints counts from the mean clock arrival at the block's registers
+(Section 5), which the files give as the name of the register nearest that
+mean at ss. A fresh timing session that reads the view netlist, the view
+parasitics and these files with the cell and SRAM Liberty reproduces the
+sign-off slack, as ``make view_record`` shows (record of the views).
 
 11. Not checked
 ===============

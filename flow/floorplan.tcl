@@ -35,28 +35,17 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
     }
 }
-set core_area [expr {($cell_area + $scan_area + $sram_area) / $core_utilization}]
-
-# The die is exactly die_aspect wide, and the core is the die less
-# core_margin on every side. With H the die height:
-#   (aspect * H - 2m) (H - 2m) = core area
-set margin $core_margin
-set a $die_aspect
-set quad_b [expr {-2.0 * $margin * ($a + 1.0)}]
-set quad_c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $a * $quad_c)) / (2.0 * $a)}]
-
-# Snap the die to the row and site grid, then trim the core to whole rows
-# and sites on the site grid. The utilization therefore rises by a few
-# hundredths of a point.
+# The outline joined the limits at RTL freeze and is held, so the die is
+# taken from the settings and the core is the die less core_margin on every
+# side, trimmed to whole rows and sites.
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} { break }
 }
-set row_h     [expr {double([$site getHeight]) / $dbu}]
-set site_w    [expr {double([$site getWidth]) / $dbu}]
-set die_height [expr {ceil($die_height / $row_h) * $row_h}]
-set die_width  [expr {round($a * $die_height / $site_w) * $site_w}]
+set margin     $core_margin
+set row_h      [expr {double([$site getHeight]) / $dbu}]
+set site_w     [expr {double([$site getWidth]) / $dbu}]
+lassign $die_size die_width die_height
 set core_x0    [expr {ceil($margin / $site_w) * $site_w}]
 set core_y0    [expr {ceil($margin / $row_h) * $row_h}]
 set core_sites [expr {int(floor(($die_width - $core_x0 - $margin) / $site_w))}]

@@ -56,6 +56,11 @@ set core_utilization  0.45
 set die_aspect        1.6
 set utilization_tolerance 0.01
 
+# The outline that 45% of the frozen netlist gave, 1.6:1, which joined the
+# limits at RTL freeze (die area 7,128,600 um2). It is held, and the
+# floorplan check keeps the utilization within the tolerance above.
+set die_size          {3377.32 2110.72}
+
 # Die edge to core edge, room for the pins' escape routes
 set core_margin       20.0
 
