@@ -91,7 +91,9 @@ views: $(VIEW_FILES)
 # record compares these with the layout and with sign-off's reports.
 VIEW_RECORD_DIR = $(BUILD)/view_record
 VIEW_SIGNOFF    = $(BUILD)/signoff/$(TOP)
-VIEW_TIMER      = $(PLACE_AND_ROUTE)
+# The open timer, because the layout flow's own timer took 0.21 ns less
+# latency at the output budgets' -reference_pin than sign-off did at ss
+VIEW_TIMER      = sta -no_splash -exit
 
 VIEW_CELL_LIB_ss = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 VIEW_CELL_LIB_ff = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
