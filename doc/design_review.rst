@@ -92,7 +92,7 @@ of each at the as-built layout.
        1,000.
      - moderate
      - Two chains per lane. The core's 12,500 flops then set 13 core
-       chains, 22 in all (12,501 core flops in the f292876 layout).
+       chains, 22 in all (12,504 core flops in the 15a2163 layout).
      - Scan shift simulation through all 22 chains, lengths reported.
 
 2. Second review
@@ -163,35 +163,35 @@ was checked against the specification, and each held.
 3. Status at the as-built layout
 ================================
 
-The RTL is frozen at commit f1b71cb, and the layout was built at commit
-f292876. The result of the run that covers each finding is listed below.
-The bench runs are those of the whole sign-off run at f292876, and the
-layout checks were run on its layout with the parasitics that sign-off
-extracted.
+The RTL was frozen at commit f1b71cb and changed once after it (design
+specification, Section 14), and the layout was built at commit 15a2163. The
+result of the run that covers each finding is listed below. The bench runs
+are those of the whole sign-off run at 15a2163, and the layout checks were
+run on its layout with the parasitics that sign-off extracted.
 
 ========  ===================================================  ===================
 Item      Result                                               Run
 ========  ===================================================  ===================
-DR-1      ``wander`` passed, overflow flag never set           sign-off at f292876
-DR-2      ``crc_errors`` and ``msa_mismatch`` passed           sign-off at f292876
-DR-3      ``lane_skew`` passed                                 sign-off at f292876
-DR-4      ``path_join`` passed                                 sign-off at f292876
-DR-5      ``reset_apb`` and ``reset_core`` passed              sign-off at f292876
-DR-6      ``lane_skew`` passed                                 sign-off at f292876
-DR-7      core_clk 3.564 ns insertion, 0.422 ns skew at ss     clock report of the
-          (1.434 and 0.223 ns at ff)                           built trees
-DR-8      scan domains -0.176 to +0.058 ns from the mean at    clock report of the
+DR-1      ``wander`` passed, overflow flag never set           sign-off at 15a2163
+DR-2      ``crc_errors`` and ``msa_mismatch`` passed           sign-off at 15a2163
+DR-3      ``lane_skew`` passed                                 sign-off at 15a2163
+DR-4      ``path_join`` passed                                 sign-off at 15a2163
+DR-5      ``reset_apb`` and ``reset_core`` passed              sign-off at 15a2163
+DR-6      ``lane_skew`` passed                                 sign-off at 15a2163
+DR-7      core_clk 3.768 ns insertion, 0.424 ns skew at ss     clock report of the
+          (1.515 and 0.220 ns at ff)                           built trees
+DR-8      scan domains -0.179 to +0.066 ns from the mean at    clock report of the
           ss, shift setup and hold met at every corner         built trees, and
-                                                               sign-off at f292876
+                                                               sign-off at 15a2163
 DR-9      22 chains of 557 to 962 flops, each shifting its     scan shift
           pattern through                                      simulation
-R2-1      ``crc_errors`` passed, overflow flag never set       sign-off at f292876
-R2-2      ``msa_mismatch`` passed                              sign-off at f292876
-R2-3      ``wander`` and ``crc_errors`` passed                 sign-off at f292876
-R2-4      ``lane_skew`` passed                                 sign-off at f292876
-R2-5      Gray buses worst bit 0.801 ns, skew 0.208 ns at ss   Gray bus check
-          (0.252 and 0.060 ns at ff), against 12.0 and 1.0 ns
+R2-1      ``crc_errors`` passed, overflow flag never set       sign-off at 15a2163
+R2-2      ``msa_mismatch`` passed                              sign-off at 15a2163
+R2-3      ``wander`` and ``crc_errors`` passed                 sign-off at 15a2163
+R2-4      ``lane_skew`` passed                                 sign-off at 15a2163
+R2-5      Gray buses worst bit 0.818 ns, skew 0.174 ns at ss   Gray bus check
+          (0.258 and 0.045 ns at ff), against 12.0 and 1.0 ns
 ========  ===================================================  ===================
 
 The unit tests and the line-slot models are not part of the sign-off run,
-and no result of theirs at f292876 is recorded.
+and no result of theirs at 15a2163 is recorded.

@@ -15,13 +15,13 @@ macros, the clock trees and 22 scan chains. The block is supplied through
 its met5 straps (``VPWR`` and ``VGND``) and uses met1 to met4 for signals.
 Its function, ports and registers are given in the design specification and
 in the interface description (Perak-DPRX ports and registers). The block is
-not yet signed off. The whole sign-off run at commit f292876 ended open on
+not yet signed off. The whole sign-off run at commit 15a2163 ended open on
 the mutation score of the testbench alone (Perak-DPRX, Status).
 
 Every figure in this document names the run that made it. Where a table is
 introduced as coming from one run, each figure in it is from that run. The
 main figures of the block are listed below, from the whole sign-off run at
-commit f292876.
+commit 15a2163.
 
 ===============================  ======================================
 Figure                           Value
@@ -29,14 +29,14 @@ Figure                           Value
 Die                              3,377.32 x 2,110.72 um (7.129 mm2)
 Core                             3,336.84 x 2,067.20 um, origin at
                                  (20.24, 21.76) um
-Cells after synthesis            62,672
-Registers                        18,586
-Cells placed in the layout       83,366
-Standard cell area               981,324 um2
+Cells after synthesis            63,413
+Registers                        18,589
+Cells placed in the layout       84,581
+Standard cell area               981,933 um2
 SRAM area                        2,276,308 um2
-Power, typical corner            170.5 mW (estimate, Section 8)
-Worst setup slack, both modes    +1.240 ns (func, ss)
-Worst hold slack, both modes     +0.094 ns (func and shift, ff)
+Power, typical corner            171.9 mW (estimate, Section 8)
+Worst setup slack, both modes    +0.974 ns (func, ss)
+Worst hold slack, both modes     +0.070 ns (func and shift, ff)
 ===============================  ======================================
 
 2. Outline and pins
@@ -47,27 +47,27 @@ lies in the west half and the SRAM array in two columns against the east
 edge (design specification, Section 13). The east edge has no pins.
 
 The pins of each group are listed below with the span of their centres along
-the edge, in um from the die origin, as placed in the f292876 layout. Pins on
+the edge, in um from the die origin, as placed in the 15a2163 layout. Pins on
 met3 are 1.36 um apart, and pins on met2 0.92 um apart. Within a group, bit 0
 of a bus lies at the west or south end.
 
 =====  ==========================================  =====  ======================
 Edge   Pins, in order from the west or south end   Layer  Span (um)
 =====  ==========================================  =====  ======================
-west   lane_b1_data[39:0], lane_b1_rst_n,          met3   y 407.66 to 517.82
+west   lane_b1_data[39:0], lane_b1_rst_n,          met3   y 406.30 to 516.46
        lane_b1_clk, lane_b1_data[79:40]
-west   lane_b0 group, same order                   met3   y 743.58 to 853.74
-west   lane_a1 group, same order                   met3   y 1,089.02 to 1,199.18
+west   lane_b0 group, same order                   met3   y 728.62 to 838.78
+west   lane_a1 group, same order                   met3   y 1,095.82 to 1,205.98
 west   lane_a0 group, same order                   met3   y 1,592.22 to 1,702.38
-south  pclk, presetn, apb_psel, apb_penable,       met2   x 1,242.69 to 1,318.13
+south  pclk, presetn, apb_psel, apb_penable,       met2   x 1,250.05 to 1,325.49
        apb_pwrite, apb_pready, apb_pslverr,
        apb_paddr, apb_pwdata, apb_prdata
-south  scan_clk, scan_mode, scan_en, scan_in,      met2   x 1,659.45 to 1,701.77
+south  scan_clk, scan_mode, scan_en, scan_in,      met2   x 1,655.77 to 1,698.09
        scan_out
 south  freq_word, freq_strobe, core_rst_n,         met2   x 3,037.61 to 3,068.89
        core_clk
 north  pix0_rgb, pix0_de, pix0_hs, pix0_vs         met2   x 2,504.93 to 2,523.33
-north  pix1_rgb, pix1_de, pix1_hs, pix1_vs         met2   x 3,308.09 to 3,326.49
+north  pix1_rgb, pix1_de, pix1_hs, pix1_vs         met2   x 2,684.33 to 2,702.73
 =====  ==========================================  =====  ======================
 
 Pixel port 0 lies above the west SRAM column and pixel port 1 above the east
@@ -83,7 +83,7 @@ The block's supply pins are its horizontal met5 straps. Inside the block,
 met1 rails join vertical met4 straps, which join the met5 straps. Over each
 SRAM the met5 straps cross the macro's met4 ``vccd1`` and ``vssd1`` rings and
 are joined to them. The SRAMs need no other supply connection. The
-straps of the f292876 layout are listed below, in um from the die origin.
+straps of the 15a2163 layout are listed below, in um from the die origin.
 
 ==============  =================  =================
 Item            VGND               VPWR
@@ -109,7 +109,7 @@ block, the met4 straps are 1.6 um wide, one of each net every 54.28 um.
 -----------
 
 Static IR drop is limited to 3% of the supply on each rail. The block's
-share, from the whole sign-off run at f292876, is listed below. It was
+share, from the whole sign-off run at 15a2163, is listed below. It was
 computed with each met5 strap pin of the block taken as an ideal supply. It
 therefore covers only the drop from the straps down to the cells.
 
@@ -123,7 +123,7 @@ VGND    0.940 mV    0.052%    u_line_buffer_1.u_bank0 at (2,202.25, 296.23)
 The chip keeps the rest of the limit, 2.95% of 1.8 V (53.1 mV) on each rail,
 from its supply to the block's met5 straps. That share must also cover the
 drop along the straps themselves, which the block's figure takes as zero. In
-the same run the block drew 170.5 mW at the typical corner, of which the
+the same run the block drew 171.9 mW at the typical corner, of which the
 SRAMs took 75.5 mW (Section 8).
 
 4. Clocks
@@ -131,7 +131,7 @@ SRAMs took 75.5 mW (Section 8).
 
 Seven clocks enter the block. Each functional clock passes a clock mux
 (``u_clock_mux_*``) beside its pin, which selects ``scan_clk`` when
-``scan_mode`` is 1, and then drives its tree. The entry points in the f292876
+``scan_mode`` is 1, and then drives its tree. The entry points in the 15a2163
 layout are listed below.
 
 ============  ======  ====================  ==================================
@@ -140,15 +140,15 @@ Clock         Edge    Pin centre (um)       Tree
 core_clk      south   x 3,068.89            trunk and taps over the west half
                                             and the SRAM channels
 lane_a0_clk   west    y 1,647.98            lane A0 front end and buffer
-lane_a1_clk   west    y 1,144.78            lane A1 front end and buffer
-lane_b0_clk   west    y 799.34              lane B0 front end and buffer
-lane_b1_clk   west    y 463.42              lane B1 front end and buffer
-pclk          south   x 1,242.69            APB registers, south-west
-scan_clk      south   x 1,659.45            balanced to the six clock muxes
+lane_a1_clk   west    y 1,151.58            lane A1 front end and buffer
+lane_b0_clk   west    y 784.38              lane B0 front end and buffer
+lane_b1_clk   west    y 462.06              lane B1 front end and buffer
+pclk          south   x 1,250.05            APB registers, south-west
+scan_clk      south   x 1,655.77            balanced to the six clock muxes
 ============  ======  ====================  ==================================
 
 The insertion of each tree is given below, from the whole sign-off run at
-f292876 on extracted wires. Insertion is the mean arrival at the tree's
+15a2163 on extracted wires. Insertion is the mean arrival at the tree's
 registers, taken midway between early and late arrival, and skew is the
 latest register less the earliest. The port column gives how far the port
 registers of the clock lie from that mean, as sign-off reports it. The
@@ -158,16 +158,16 @@ the project's clock report (design specification, Section 13.5).
 ============  =========  =======  ========  =========  =======  ========
 Clock         ss mean    ss skew  ss port   ff mean    ff skew  ff port
 ============  =========  =======  ========  =========  =======  ========
-core_clk      3.505 ns   0.397    0.127     1.337 ns   0.163    0.047
-lane_a0_clk   2.579 ns   0.117    0.013     0.936 ns   0.048    0.016
-lane_a1_clk   2.633 ns   0.083    0.028     0.941 ns   0.036    0.012
-lane_b0_clk   2.442 ns   0.139    0.046     0.876 ns   0.036    0.011
-lane_b1_clk   2.348 ns   0.115    0.036     0.853 ns   0.037    0.014
-pclk          2.094 ns   0.075    0.036     0.736 ns   0.058    0.041
-scan_clk      4.530 ns   0.546    0.260     1.704 ns   0.268    0.140
+core_clk      3.649 ns   0.329    0.110     1.392 ns   0.154    0.062
+lane_a0_clk   2.558 ns   0.118    0.052     0.920 ns   0.045    0.010
+lane_a1_clk   2.487 ns   0.132    0.010     0.898 ns   0.047    0.012
+lane_b0_clk   2.759 ns   0.153    0.023     0.985 ns   0.052    0.007
+lane_b1_clk   2.503 ns   0.134    0.013     0.904 ns   0.048    0.012
+pclk          2.179 ns   0.117    0.072     0.768 ns   0.048    0.031
+scan_clk      4.654 ns   0.563    0.293     1.752 ns   0.302    0.167
 ============  =========  =======  ========  =========  =======  ========
 
-The scan clock figures are in the shift mode, over all 18,586 registers.
+The scan clock figures are in the shift mode, over all 18,589 registers.
 
 5. Port timing
 ==============
@@ -183,20 +183,20 @@ the edge at the clock pin is therefore early by the insertion, which must be
 taken from these budgets or balanced in the chip's tree.
 
 The budgets and the worst slack inside the block are listed below, from the
-whole sign-off run at f292876. Setup slack is the worst at ss and hold slack
+whole sign-off run at 15a2163. Setup slack is the worst at ss and hold slack
 the worst at ff.
 
 ==================  ===========  ====  ===========  ===========  ========  =======
 Ports               Clock        Dir   Max (ns)     Min (ns)     Setup     Hold
 ==================  ===========  ====  ===========  ===========  ========  =======
-lane_X_data         lane_X_clk   in    5.9 (40%)    0.0          +6.166    +0.124
-pixN_*              core_clk     out   5.6 (45%)    0.0          +3.447    +0.422
-freq_word,          core_clk     out   4.4 (35%)    0.0          +4.760    +0.591
+lane_X_data         lane_X_clk   in    5.9 (40%)    0.0          +6.206    +0.107
+pixN_*              core_clk     out   5.6 (45%)    0.0          +3.638    +0.403
+freq_word,          core_clk     out   4.4 (35%)    0.0          +4.878    +0.545
 freq_strobe
-apb inputs          pclk         in    11.0 (55%)   0.0          +2.537    +0.125
-apb outputs         pclk         out   11.0 (55%)   0.0          +5.744    +0.536
-scan_in, scan_out   none         both  12.0         not checked  +8.913    n/a
-resets              none         in    12.0         not checked  +7.219    n/a
+apb inputs          pclk         in    11.0 (55%)   0.0          +2.596    +0.140
+apb outputs         pclk         out   11.0 (55%)   0.0          +5.544    +0.594
+scan_in, scan_out   none         both  12.0         not checked  +8.692    n/a
+resets              none         in    12.0         not checked  +6.823    n/a
 ==================  ===========  ====  ===========  ===========  ========  =======
 
 In the functional mode ``scan_in`` and ``scan_out`` are bounded as
@@ -253,7 +253,7 @@ the resets then have no effect on the registers.
 
 Each ``scan_in`` bit feeds the chain of the same number, which ends at the
 ``scan_out`` bit of that number. The chains are listed below, with their
-lengths from the scan shift simulation of the f292876 layout.
+lengths from the scan shift simulation of the 15a2163 layout.
 
 =========  ========  ============  ===========================================
 Chains     Domain    Flops         Clock mux
@@ -266,8 +266,8 @@ Chains     Domain    Flops         Clock mux
 21         pclk      557           ``u_clock_mux_pclk``
 =========  ========  ============  ===========================================
 
-Chains 0, 2, 5, 7 and 10 hold 961 flops and the other core chains 962. The
-22 chains hold 18,586 flops, which are all the registers of the block. The
+Chains 0 and 6 hold 961 flops and the other core chains 962. The 22
+chains hold 18,589 flops, which are all the registers of the block. The
 SRAMs are not in any chain.
 
 7.2 Entering shift
@@ -294,13 +294,13 @@ functional use. While ``scan_mode`` is 1 the pixel ports, ``freq_word`` and
 
 In the shift mode the data ports are timed against ``scan_clk``, counted
 from its mean arrival at the registers (Section 4). The budgets are listed
-below, with the worst slack from the whole sign-off run at f292876.
+below, with the worst slack from the whole sign-off run at 15a2163.
 
 ==========================  ======  =========  ========  ========  =======
 Ports                       Dir     Max (ns)   Min (ns)  Setup     Hold
 ==========================  ======  =========  ========  ========  =======
-scan_in, lane data, APB     in      20.0       0.0       +22.439   +0.111
-scan_out, pixel ports,      out     20.0       0.0       +25.347   +0.423
+scan_in, lane data, APB     in      20.0       0.0       +22.427   +0.086
+scan_out, pixel ports,      out     20.0       0.0       +25.270   +0.446
 freq_*, APB
 ==========================  ======  =========  ========  ========  =======
 
@@ -325,8 +325,8 @@ Antenna                 0.06 um2 of gate area taken for each input by the
                         none
 ======================  =====================================================
 
-The power figures above are from the whole sign-off run at f292876, in which
-the worst address slew at an SRAM was 0.484 ns at ss. The SRAM paths must be
+The power figures above are from the whole sign-off run at 15a2163, in which
+the worst address slew at an SRAM was 0.622 ns at ss. The SRAM paths must be
 checked again with characterized slow and fast views when these exist.
 
 9. Routing over the block
@@ -387,7 +387,7 @@ sign-off slack, as ``make view_record`` shows (record of the views).
 ===============
 
 The items below were not checked, or rest on estimates, in the whole
-sign-off run at f292876:
+sign-off run at 15a2163:
 
 * DRC treated the SRAMs as black boxes, and density was not checked.
 * LVS treated the SRAMs as black boxes.
@@ -401,7 +401,7 @@ sign-off run at f292876:
 * The equivalence proofs compared the layout with ``scan_en`` and
   ``scan_mode`` at 0 only. The chains themselves were checked by the scan
   shift simulation.
-* The proof of the layout against the RTL left 34 of 56,336 compare points
+* The proof of the layout against the RTL left 19 of 56,348 compare points
   (free segment maps of the line buffers) to 64 random runs of 20,000
   cycles.
 

@@ -65,15 +65,15 @@ APB                                APB3, 32-bit, 12-bit address
 Scan chains                        22
 =================================  ==============================
 
-The as-built size of the layout at commit f292876 is given below, with the
+The as-built size of the layout at commit 15a2163 is given below, with the
 run that measured each figure.
 
 ============================  ============  ===============================
 Figure                        Value         Run
 ============================  ============  ===============================
-Cells after synthesis         62,672        whole sign-off run
-Registers                     18,586        whole sign-off run
-Cells placed in the layout    83,366        whole sign-off run
+Cells after synthesis         63,413        whole sign-off run
+Registers                     18,589        whole sign-off run
+Cells placed in the layout    84,581        whole sign-off run
 Flops per scan chain          557 to 962    scan shift simulation
 ============================  ============  ===============================
 
@@ -779,12 +779,14 @@ the deadline of 2,096 cycles after the reference path's line start.
 13.1 Outline
 ------------
 
-The die is a 1.6:1 rectangle with its long side east-west. The core is sized
-so that the standard cells of the scan-inserted netlist and the eight SRAMs
-fill 45% of it. The synthesized netlist at ``EB_DEPTH`` 10 has 0.714 mm2 of
-cells, which scan flops raise by 0.117 mm2, and the SRAMs take 2.276 mm2.
-This gives the outline below (floorplan stage of the layout at commit
-f292876).
+The die is a 1.6:1 rectangle with its long side east-west. The outline was
+sized at the RTL freeze so that the standard cells of the scan-inserted
+netlist and the eight SRAMs filled 45% of the core, and it is held at that
+size. The utilization must stay between 44% and 46%. At the floorplan stage
+of the layout at commit 15a2163 the synthesized netlist at ``EB_DEPTH`` 10
+has 0.719 mm2 of cells, which scan flops raise by 0.117 mm2, and the SRAMs
+take 2.276 mm2, so that together they fill 45.1% of the core. The outline is
+given below.
 
 =====================  ==========================
 Item                   Size
@@ -806,7 +808,7 @@ orientation R0 and rows 2 and 4 in MX, so the read ports of each stream face
 one shared channel, where its bank mux and read register are fenced. The
 write ports face the south channel, the middle channel and the north channel,
 whose west mouths hold the write registers and which are otherwise kept free
-of logic by soft blockages. The channel heights of the f292876 layout are
+of logic by soft blockages. The channel heights of the 15a2163 layout are
 listed below.
 
 ==========  ==========  =====================================
@@ -828,7 +830,7 @@ router reaches its pins.
 The logic takes the west half. The four lane front ends and elastic buffers
 lie along the west edge beside their pins, path A's units in the north-west
 and path B's in the south-west. The APB registers lie in the south-west near
-their pins. The pixel clock loop has no region of its own, and in the f292876
+their pins. The pixel clock loop has no region of its own, and in the 15a2163
 layout it was placed in the south of the west half, about 1,500 um west of
 its pins. Pins are on met3 on the west edge and on met2 on the north and
 south edges, and the east edge has none. The pin groups are given below, and
@@ -866,7 +868,7 @@ and each tap branches from a station through a ``clkbuf_16`` and
 ``clkinv_16`` repeaters, with an even number of inversions. Taps lie beside
 the four elastic buffers' read sides, the two unpackers, the APB registers,
 the two line buffers, the two output units and the pixel clock loop. No tap
-drives more than 500 sinks, so a larger unit gets several taps, and taps
+drives more than 400 sinks, so a larger unit gets several taps, and taps
 that would fall over the SRAM array are moved into the gap between its
 columns. The tree builder works below each tap
 buffer. Clock gates take their clock from the net ahead of the tap buffer,
@@ -881,7 +883,7 @@ of skew. ``pclk`` has a small tree in the south-west. ``scan_clk`` is built
 as a balanced tree to the six clock muxes, so that in the shift mode every
 domain's registers arrive within 1.0 ns of the mean.
 
-The built trees of the f292876 layout gave the figures below in the
+The built trees of the 15a2163 layout gave the figures below in the
 project's clock report at ss and ff. Insertion is the mean late arrival at
 the registers and SRAM clock pins, on estimated wires and without OCV
 derates.
@@ -889,11 +891,11 @@ derates.
 =================================  ==============  ==============  ==========
 Tree                               ss              ff              Target
 =================================  ==============  ==============  ==========
-core_clk insertion / skew          3.564 / 0.422   1.434 / 0.223   4.0 / 0.7
-Lane clocks, insertion             2.342 to 2.691  0.889 to 1.003  3.0
-Lane clocks, skew                  at most 0.094   at most 0.053   0.5
-Scan domains from their mean       -0.176 to       -0.175 to       1.0
-(shift)                            +0.058          +0.049
+core_clk insertion / skew          3.768 / 0.424   1.515 / 0.220   4.0 / 0.7
+Lane clocks, insertion             2.476 to 2.863  0.925 to 1.071  3.0
+Lane clocks, skew                  at most 0.138   at most 0.047   0.5
+Scan domains from their mean       -0.179 to       -0.212 to       1.0
+(shift)                            +0.066          +0.056
 =================================  ==============  ==============  ==========
 
 The arrivals on extracted wires, which the port budgets count from, are
@@ -1009,5 +1011,4 @@ than the reference opens a line entry only for a line that the reader has
 not started (Section 9.9). With it, the twelve runs of the testbench reach
 96.8% of the RTL's lines and 96.0% of its branches, and the mutation check
 catches 24 of 30 mutants over all modules, short of the 26 required, and 18
-of 20 in control logic (sign-off run with ``--only
-lock,design,bench,coverage,mutants``).
+of 20 in control logic (whole sign-off run at commit 15a2163).

@@ -2,9 +2,9 @@
 .. skew_past_deadline.rst   Line starts that come after their line was read
 .. ----------------------------------------------------------------------------
 
-======================================
+=======================================
 Path skew past the deadline, RTL change
-======================================
+=======================================
 
 1. Failing run
 ==============

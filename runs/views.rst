@@ -9,8 +9,10 @@ Hand-off views against layout and sign-off
 1. Views
 ========
 
-The views were made from the routed layout of the third sign-off run
-(f292876). The DEF used equals the one that sign-off read up to the GROUPS
+The views were first made from the routed layout of the third sign-off run
+(f292876), and this record describes that layout. The views of release 1.0
+(15a2163) and their comparison with its sign-off are in
+``release_1_0.rst``. The DEF used equals the one that sign-off read up to the GROUPS
 section, where only the order of the fence members differs. The database was
 marked old so that make would not rebuild it. The views and the record were
 made with::
@@ -172,7 +174,7 @@ scan_clk     u_unpack_b.g_stream[0].u_parser.u_packet            u_elastic_a1.u_
              .result_line[4]
 ===========  ==================================================  =========================================
 
-The fresh session is the layout flow's timer, linked from Liberty alone, with the kit's cell Liberty and the SRAM's
+The fresh session is OpenSTA with the kit's cell Liberty and the SRAM's
 Liberty, the view netlist, the view parasitics and the view constraints, and
 nothing else. It fails if a constraint matches nothing, as it did for a
 reference pin renamed on purpose. The same session was run a second time
