@@ -56,7 +56,7 @@
       "tests/cases/lane_words.hex",
       "tests/cases/selection.txt"
     ],
-    "seconds": 29,
+    "seconds": 56,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

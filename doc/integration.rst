@@ -240,6 +240,12 @@ unsettled clock:
 3. Release each ``lane_X_rst_n`` once its PHY's clock is stable, and
    ``presetn`` once ``pclk`` runs.
 
+If ``core_rst_n`` is released while ``core_clk`` is stopped and a locked
+lane runs, that lane's elastic buffer fills and drops writes before the core
+side leaves reset, and those drops set its overflow flag only when their
+number is odd (design specification, Section 4.1). Clear FLAGS after such a
+start by a commit with CLEAR_COUNTERS set, or keep to the order above.
+
 An APB access to a core-backed register ends with PSLVERR until the release
 of ``core_rst_n`` has reached ``pclk`` (interface description, Section 1.4).
 While ``scan_mode`` is 1 the synchronizer outputs are held inactive, and

@@ -246,10 +246,17 @@ This sequence changes one bit per step and wraps with one bit change.
 A write to a full buffer is dropped and sets the lane's sticky overflow flag,
 which reaches the core through a synchronizer, one pulse in the core domain
 for each dropped write. The drop is carried as a toggle, so an even number of
-drops between two core clock edges cancels and is not reported, and drops
-while the core side is held in reset set the flag after the reset only when
-their number is odd. With both clocks running at their rates, at most one
-lane clock edge falls between two core clock edges, so no drop is lost. The
+drops between two core clock edges cancels and is not reported. The
+synchronizer is held in reset with the core side, so the drops that come
+before the third rising edge of ``core_clk`` after a release of
+``core_rst_n`` (or of ``lane_X_rst_n``) set the flag only when their number
+is odd, and each drop after that edge sets it. Such drops need ``core_clk``
+stopped across the release while the lane runs: the write side then leaves
+reset at the second lane clock edge after the release, writes one entry at
+each later edge, and with the read side still in reset drops its eleventh
+write onward (for ``EB_DEPTH`` 10). With both clocks running at their rates,
+at most one lane clock edge falls between two core clock edges, the read
+side leaves reset before the buffer fills, and no drop is lost. The
 core side shows the oldest entry in a head
 register whenever the buffer is not empty, and a read removes it. Pointers
 are compared in Gray code straight from the synchronizers. The read pointer
@@ -927,7 +934,7 @@ path_drop       path_drop, drop_reuse, restart
 copy_selection  crc_errors, selection, lost_vbid
 packets         rs_packets, msa_mismatch
 segment_limits  overflow, reference_behind, path_skew
-resets          reset_core, reset_lane, reset_apb
+resets          reset_core, reset_lane, reset_apb, core_clock_late
 apb_regs        apb_regs
 past_deadline   skew_past_deadline, skew_far_behind
 ==============  ==========================================================
@@ -962,6 +969,13 @@ reset_core          core_rst_n alone in mid-traffic, an access in the first
                     cycle after it, and commits before and during it
 reset_lane          each lane reset alone in mid-traffic
 reset_apb           presetn alone after an odd and an even number of commits
+core_clock_late     core_clk stopped across the release of core_rst_n while
+                    path A's lanes run, with one and then two writes a lane
+                    dropped before the third core clock edge, the second
+                    after the second edge; FLAGS must show both lanes'
+                    overflow after one drop and neither after two (Section
+                    4.1), and none after a release with every clock
+                    running; the pixel ports are not checked
 apb_regs            every register, a slot-table switch at ACT to tables of
                     13 slots a stream (the thirteenth ignored), and then test
                     mode (``scan_mode`` 1, ``scan_en`` 0) with every clock

@@ -13,10 +13,12 @@ The third sign-off caught 24 of the 30 mutants drawn over all modules, two
 short of the 26 needed. The six survivors were studied at their own modules,
 with probes bound into a scratch build of the RTL for every run of both
 benches, and with model checks of each mutated module against the original.
-None of them is caught by a new run. Two are proved to change nothing up to
-the unpacker and are argued in it, one shows only when the core clock stops
-across a core reset, and three are argued from the RTL alone. The verdicts
-are listed below, with the run or argument that supports each.
+Two are proved to change nothing up to the unpacker and are argued in it,
+three are argued from the RTL alone, and one, mutant 12, shows only when the
+core clock stops across a core reset release. Scenario ``core_clock_late``
+of run ``resets`` now does that and catches it, so the design's own bench
+catches 25 of 30 (Section 4). The verdicts are listed below, with the run or
+argument that supports each.
 
 ======  =====================================  ===========================  ==================
 Mutant  Change                                 Verdict                      Evidence
@@ -24,8 +26,8 @@ Mutant  Change                                 Verdict                      Evid
 4       ``u_deskew_a.restart`` stuck at 0 in   no output changes, proved    Sections 2 and 3
         the logic of ``shift``                 at the deskew, argued in
                                                the unpacker
-12      ``u_elastic_a1.u_sync_overflow``       shows only with the core     Section 4
-        ``stage_1`` never reset                clock stopped, not tested
+12      ``u_elastic_a1.u_sync_overflow``       caught by run ``resets``     Section 4
+        ``stage_1`` never reset                (``core_clock_late``)
 23      ``u_line_buffer_1`` path B's           no output changes, argued    Section 5
         ``stage_discard`` ignores a released
         parity 0 table
@@ -145,12 +147,23 @@ the last core edge in reset and the first edge after it, and no write is
 dropped afterwards. The mutant then sets ``FLAGS`` bit 1 and the original
 does not.
 
-No run stops the core clock, and no scenario was added. In that case the
-original does not report an even number of writes dropped while its read
-side was held in reset. Section 4.1 of the specification said that every
-dropped write sets the lane's overflow flag, and now states that drops while
-the core side is held in reset set it only when their number is odd, as the
-RTL does.
+Scenario ``core_clock_late`` of run ``resets`` (Section 4.1 of the design
+specification) parks ``core_clk`` low, releases ``core_rst_n`` 2 ns after an
+edge of lane A1, and restarts the core clock so that its second edge falls
+between the lane's 13th and 14th edges after the release and its third edge
+9.5 ns after the 14th; the lane clocks are then parked until FLAGS has been
+read. Lane A1 drops its 13th and 14th writes, so the original reports
+nothing, while the mutant's first flop holds the 1 taken at the second core
+edge and sets ``FLAGS`` bit 1. A scratch copy of the RTL with only this
+change failed the run with "two drops, overflow flags: 0x014 reads 00000002,
+expected 00000000", and the mutation check at the same commit counted the
+mutant caught. The same scenario with one drop a lane, where both designs
+set the flags, and a release with every clock running, where neither does,
+pass on the RTL.
+
+Section 4.1 of the specification said that every dropped write sets the
+lane's overflow flag, and states that drops before the third core clock edge
+after a release set it only when their number is odd, as the RTL does.
 
 5. Mutant 23
 ============
@@ -215,6 +228,6 @@ equal.
 The proofs of the decoder (24) and the unpacker (4 and 30) were stopped
 without a result, and their parts of Sections 3, 6 and 8 rest on reading.
 The line buffer mutants (23 and 26) were not modelled, because its four
-SRAMs make the state too large for the model checker. Mutant 12 shows only
-with the core clock stopped, which no run does. With none of
-the six caught, the sign-off stays at 24 of 30.
+SRAMs make the state too large for the model checker. With mutant 12 caught,
+the design's own bench stands at 25 of 30, one short of the 26 needed, and
+the five left change no output by the proofs and arguments above.

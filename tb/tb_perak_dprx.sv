@@ -66,6 +66,8 @@ module tb_perak_dprx;
   real  lane_period [4] = '{14.81, 14.81, 14.81, 14.81};
   real  lane_phase  [4] = '{0.0, 4.37, 2.11, 9.63};
   bit   clocks_on       = 0;
+  bit   core_hold       = 0;
+  bit   lanes_hold      = 0;
 
   logic core_clk        = 0;
   logic pclk            = 0;
@@ -85,7 +87,9 @@ module tb_perak_dprx;
   // survive the 1 ps time step. Clearing clocks_on stops every clock low
   // within half a period, and setting it again restarts them with the same
   // phases as at time 0, so that each scenario of a run sees the clock
-  // phases of its first cycle alone.
+  // phases of its first cycle alone. Setting core_hold or lanes_hold parks
+  // those clocks low at their next rising edge, and clearing it restarts them
+  // half a period (plus the lane's phase) later, as clocks_on does.
   initial begin : core_clock
     real edge_time;
     forever begin
@@ -93,6 +97,11 @@ module tb_perak_dprx;
       edge_time = $realtime + core_period / 2.0;
       while (clocks_on) begin
         #(edge_time - $realtime);
+        if (core_hold && !core_clk && !scan_clocks) begin
+          wait (!core_hold || !clocks_on);
+          edge_time = $realtime + core_period / 2.0;
+          continue;
+        end
         if (!scan_clocks && clocks_on) core_clk = ~core_clk;
         edge_time += core_period / 2.0;
       end
@@ -122,6 +131,11 @@ module tb_perak_dprx;
         edge_time = $realtime + lane_phase[l] + lane_period[l] / 2.0;
         while (clocks_on) begin
           #(edge_time - $realtime);
+          if (lanes_hold && !lane_clk[l] && !scan_clocks) begin
+            wait (!lanes_hold || !clocks_on);
+            edge_time = $realtime + lane_phase[l] + lane_period[l] / 2.0;
+            continue;
+          end
           if (!scan_clocks && clocks_on) lane_clk[l] = ~lane_clk[l];
           edge_time   += lane_period[l] / 2.0;
         end
@@ -268,6 +282,7 @@ module tb_perak_dprx;
   longint start_index       = 752;
   int     shown_lines       = 20;
   bit     registers_planned = 0;
+  bit     display_planned   = 1;
   real    watchdog_ns       = 0.0;
   real    watchdog_at       = 0.0;
 
@@ -776,6 +791,7 @@ module tb_perak_dprx;
     start_index       = V_TOTAL - 8;
     shown_lines       = 8;
     registers_planned = 0;
+    display_planned   = 1;
     for (int p = 0; p < 2; p++) source[p].msa_lines = '{V_TOTAL - 2};
 
     case (test_name)
@@ -827,6 +843,7 @@ module tb_perak_dprx;
         source[1].line_offset = 300;
         start_index = V_TOTAL - 11;
       end
+      "core_clock_late": display_planned = 0;
       "apb_regs": begin
         start_index = V_TOTAL - 9;
         shown_lines = 10;
@@ -1334,6 +1351,133 @@ module tb_perak_dprx;
     expect_line_counters();
     if (check[0].lines_from[1] != 2 || check[1].lines_from[1] != 1)
       fail("reset_apb: the failing copies shown were not path B's");
+  endtask
+
+  // ==========================================================================
+  // core_clock_late
+  // ==========================================================================
+  // core_clk stopped across the release of core_rst_n while path A's lanes
+  // run (Section 4.1). Each lane's write side leaves reset two lane clock
+  // edges after the release and writes one entry per edge; the read side is
+  // still in reset, so the eleventh write is the first dropped. Drops before
+  // the third rising core_clk edge after the release set the lane's overflow
+  // flag only when their number is odd. The core clock is restarted so that
+  // its second edge falls between the lane's last two writes and its third
+  // just after the last, and the lanes are parked there until FLAGS is read.
+  // Only path A runs, so path B's lanes are not locked and write nothing.
+  // The pixel ports are not checked in this scenario.
+
+  // Rising edges counted from a release, split at the third core edge
+  bit  edge_count_on          = 0;
+  real third_core_edge        = 0.0;
+  int  core_edges_counted     = 0;
+  int  lane_edges_early   [4] = '{0, 0, 0, 0};
+  int  lane_edges_late    [4] = '{0, 0, 0, 0};
+
+  always @(posedge core_clk) begin
+    if (edge_count_on) begin
+      core_edges_counted++;
+      if (core_edges_counted == 3) third_core_edge = $realtime;
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : lane_edge_count
+    always @(posedge lane_clk[l]) begin
+      if (edge_count_on) begin
+        if (core_edges_counted < 3) lane_edges_early[l]++;
+        else                        lane_edges_late[l]++;
+      end
+    end
+  end
+
+  task automatic drops_across_core_release(input int drops, input string what);
+    real         release_time;
+    logic [31:0] expected;
+
+    // Both buffer sides of every lane in reset, the core clock parked low
+    core_rst_n = 0;
+    #(3.1);
+    core_hold = 1;
+    #(2.0 * core_period);
+    if (core_clk !== 1'b0) fail($sformatf("%s: core clock not parked", what));
+
+    // Released 2 ns after a lane A1 edge
+    @(posedge lane_clk[1]);
+    #(2.0);
+    core_rst_n         = 1;
+    release_time       = $realtime;
+    lane_edges_early   = '{0, 0, 0, 0};
+    lane_edges_late    = '{0, 0, 0, 0};
+    core_edges_counted = 0;
+    third_core_edge    = 0.0;
+    edge_count_on      = 1;
+
+    // The lane's last write is its (12 + drops)th edge after the release
+    repeat (10 + drops) @(posedge lane_clk[1]);
+    #(2.0 * lane_period[1] - 3.0 - 1.5 * core_period);
+    core_hold = 0;
+    repeat (2) @(posedge lane_clk[1]);
+    #(1.0);
+    lanes_hold = 1;
+
+    // FLAGS with the lanes parked
+    repeat (20) @(posedge core_clk);
+    apb.settle();
+    edge_count_on = 0;
+    expected = 32'h0;
+    for (int l = 0; l < 4; l++)
+      if (lane_edges_late[l] != 0)
+        fail($sformatf("%s: lane %0d ran %0d edges past the third core edge", what, l,
+                       lane_edges_late[l]));
+    for (int l = 0; l < 2; l++)
+      if (lane_edges_early[l] > 12 && (lane_edges_early[l] - 12) % 2 == 1)
+        expected |= 32'(1) << l;
+    if (lane_edges_early[1] != 12 + drops)
+      fail($sformatf("%s: lane A1 ran %0d edges, planned %0d", what, lane_edges_early[1],
+                     12 + drops));
+    if (third_core_edge - release_time < 12.0 * lane_period[1])
+      fail($sformatf("%s: third core edge %0.2f ns after the release", what,
+                     third_core_edge - release_time));
+    $display("%s: lane edges %0d %0d %0d %0d before the third core edge, %0.2f ns after the release, FLAGS expected %08h",
+             what, lane_edges_early[0], lane_edges_early[1], lane_edges_early[2],
+             lane_edges_early[3], third_core_edge - release_time, expected);
+    apb.expect_read(REG_FLAGS, expected, 32'h0000000F, {what, ", overflow flags"});
+
+    // Core side in reset again before the lanes run on
+    core_rst_n = 0;
+    #(5.0);
+    lanes_hold = 0;
+    #(20.0 * lane_period[1]);
+  endtask
+
+  task automatic run_core_clock_late();
+    logic [31:0] value;
+    bit          error;
+    bit          up = 0;
+
+    check[0].enabled = 0;
+    check[1].enabled = 0;
+    start_sources(1, 0);
+    for (int i = 0; i < 40 && !up; i++) begin
+      #(1000.0);
+      apb.read(REG_STATUS, value, error);
+      up = !error && (value & (locked(0) | locked(1))) == (locked(0) | locked(1));
+    end
+    if (!up) fail("core_clock_late: lanes A0 and A1 never locked");
+    apb.expect_status(locked(2) | locked(3), 32'h0, "core_clock_late, path B's lanes idle");
+    apb.expect_read(REG_FLAGS, 32'h0, 32'h0000000F, "core_clock_late, FLAGS before");
+
+    drops_across_core_release(1, "core_clock_late, one drop");
+    drops_across_core_release(2, "core_clock_late, two drops");
+
+    // Released with both clocks running: no drop
+    #(300.0);
+    core_rst_n = 1;
+    #(2000.0);
+    apb.settle();
+    apb.expect_read(REG_FLAGS, 32'h0, 32'h0000000F, "core_clock_late, running release");
+    apb.expect_status(locked(0) | locked(1), locked(0) | locked(1),
+                      "core_clock_late, path A's lanes still locked");
   endtask
 
   // ==========================================================================
@@ -2053,7 +2197,7 @@ module tb_perak_dprx;
         if (c.lines_checked < shown_lines)
           fail($sformatf("stream %0d: %0d lines shown, expected %0d", s, c.lines_checked, shown_lines));
       end
-    end else begin
+    end else if (display_planned) begin
 
       // Every lane that ran carried a BS at each of the eight symbol phases
       for (int p = 0; p < 2; p++)
@@ -2105,7 +2249,7 @@ module tb_perak_dprx;
       "copy_selection": scenarios = '{"crc_errors", "selection", "lost_vbid"};
       "packets":        scenarios = '{"rs_packets", "msa_mismatch"};
       "segment_limits": scenarios = '{"overflow", "reference_behind", "path_skew"};
-      "resets":         scenarios = '{"reset_core", "reset_lane", "reset_apb"};
+      "resets":         scenarios = '{"reset_core", "reset_lane", "reset_apb", "core_clock_late"};
       "apb_regs":       scenarios = '{"apb_regs"};
       "past_deadline":  scenarios = '{"skew_past_deadline", "skew_far_behind"};
       default:          scenarios.delete();
@@ -2125,6 +2269,7 @@ module tb_perak_dprx;
       "reset_core":       run_reset_core();
       "reset_lane":       run_reset_lane();
       "reset_apb":        run_reset_apb();
+      "core_clock_late":  run_core_clock_late();
       "apb_regs":         run_apb_regs();
       "bank_meet":        run_bank_meet();
       "drop_reuse":       run_drop_reuse();
