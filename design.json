@@ -56,7 +56,7 @@
       "tests/cases/lane_words.hex",
       "tests/cases/selection.txt"
     ],
-    "seconds": 56,
+    "seconds": 75,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -1022,7 +1022,8 @@ The RTL was frozen at commit f1b71cb. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
 commit. One change followed, for the failing run past_deadline: a path other
 than the reference opens a line entry only for a line that the reader has
-not started (Section 9.9). With it, the twelve runs of the testbench reach
-96.8% of the RTL's lines and 96.0% of its branches, and the mutation check
-catches 24 of 30 mutants over all modules, short of the 26 required, and 18
-of 20 in control logic (whole sign-off run at commit 15a2163).
+not started (Section 9.9). With it and scenario core_clock_late, the
+twelve runs of the testbench reach 96.9% of the RTL's lines and 96.1% of its
+branches, and the mutation check catches 25 of 30 mutants over all modules,
+short of the 26 required, and 18 of 20 in control logic (whole sign-off run
+at commit 15ffca6).

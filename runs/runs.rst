@@ -31,6 +31,7 @@ route_real3     full          GDS           +0.871   0.000    +0.060    1      n
 f292876         22 chains     GDS           +1.151   0.000    +0.079    0      0      981,324
 0b325f4         22 chains     GDS           +1.090   0.000    +0.103    0      0      999,736
 15a2163         22 chains     GDS           +0.872   0.000    +0.063    0      0      981,933
+15ffca6         22 chains     GDS           +0.872   0.000    +0.063    0      0      981,933
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -39,8 +40,10 @@ whose overflow the router closed. From 66dc809 on, every run was made with
 a later trial of its global route and is not given. Records:
 ``route_scratch.rst``, ``route_real.rst``, ``route_chains22.rst``,
 ``clock_tree.rst``, ``signoff_1.rst``, ``signoff_2.rst``, ``signoff_3.rst``,
-``signoff_4.rst``, ``skew_past_deadline.rst``, ``mutants.rst``,
+``signoff_4.rst``, ``signoff_5.rst``, ``skew_past_deadline.rst``, ``mutants.rst``,
 ``views.rst``, ``release_1_0.rst`` and ``size.rst``. The run at 0b325f4 came
 from the changed line buffer with the die still sized from utilization, and
 its whole sign-off failed only on the die area goal. The run at 15a2163 is
-the clean rebuild of release 1.0.
+the clean rebuild of release 1.0, and the run at 15ffca6 the clean rebuild
+after the testbench change that followed it, with the same RTL and scripts
+and the same figures.
