@@ -62,6 +62,9 @@ shift   ff 1.95 V -40 C     +22.082          +22.077          +0.094         +0.
 The table gives the setup and hold checks of registers and ports. The
 reset recovery and removal checks are apart, and their worst slack was
 +6.823 ns (recovery, shift at ss) and +0.314 ns (removal, func at ss).
+These two are the mode and corner figures that count recovery and removal
+with setup and hold, not the worst of these checks; the rebuild of the same
+layout at 15ffca6 lists the worst items (``signoff_5.rst``, Section 2).
 
 The worst setup path at ss now runs from ``u_line_buffer_1.timing[40]`` to
 ``u_output_1.v_active_end[15]``, and the worst hold path at ff from

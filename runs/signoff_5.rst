@@ -47,8 +47,9 @@ Every figure of the layout equals that of the fourth run
 (``signoff_4.rst``, 15a2163), as the unchanged RTL and scripts predict:
 the figures line above, the worst slack of each mode and corner (func ss
 +0.974 / +0.479 ns, tt +3.662 / +0.178, ff +4.411 / +0.070; shift ss
-+19.903 / +0.319, tt +21.369 / +0.160, ff +22.077 / +0.070), recovery and
-removal (+6.823 ns shift ss, +0.314 ns func ss), the worst register clock
++19.903 / +0.319, tt +21.369 / +0.160, ff +22.077 / +0.070), the mode and
+corner figures that take in recovery and removal (+6.823 ns shift ss setup,
++0.314 ns func ss hold), the worst register clock
 pin slew (112.04 ps at tt), and each line of the project's checks (Gray
 buses 0.818 / 0.174 ns at ss and 0.258 / 0.045 ns at ff, four-state
 simulation over 1,240 core cycles, 22 scan chains of 557 to 962 flops,
@@ -73,6 +74,15 @@ cores. The new scenario adds about 0.4 s to run ``resets`` (6.1 s against
 5.7 s, one simulation each, run back to back). The bench's stated time in
 ``design.json`` is the 75 s of this run, and the 40 s that the sign-off
 command asks for is missed on this host.
+
+The fourth run's record gave +6.823 ns and +0.314 ns as the worst recovery
+and removal slack. Those are the figures of shift at ss and func at ss in
+which recovery and removal are counted with setup and hold, not the worst
+of these checks. In this run's items the worst recovery slack is +4.709 ns
+(func at ss, from ``u_reset_sync_core`` to a set pin in
+``u_line_buffer_1``), and the worst removal slack is +0.098 ns (func at ff,
+at ``u_elastic_b0.write_count[4]``), +0.164 ns at tt and +0.314 ns at ss.
+Recovery at the reset ports, in shift at ss, is +6.823 ns.
 
 The rtl check passed with the note that 19 of 56,348 compare points rest on
 20,000 random cycles (bits of the line buffers' free maps) and not on a
