@@ -137,7 +137,7 @@ read 0 and ignore writes.
 =======  ==============  =====  ============  ===================================
 Offset   Name            Type   Reset         Content
 =======  ==============  =====  ============  ===================================
-0x000    ID              RO     0x50440100    block identifier and version 1.0
+0x000    ID              RO     0x50440101    block identifier and version 1.1
 0x004    CONTROL         RW     0x00000006    bit 0 PRIMARY (0 path A, 1 path B),
                                               bit 1 PATH_A_ENABLE, bit 2
                                               PATH_B_ENABLE
@@ -154,6 +154,9 @@ Offset   Name            Type   Reset         Content
 0x030    RS_CORRECTED    core   0x00000000    corrected codewords, path A 15:0,
                                               path B 31:16
 0x034    PACKET_DROPPED  core   0x00000000    dropped packets, as RS_CORRECTED
+0x038    SYMBOL_ERROR_A  core   0x00000000    symbols with a code error, lane
+                                              A0 bits 15:0, lane A1 bits 31:16
+0x03C    SYMBOL_ERROR_B  core   0x00000000    lane B0 15:0, lane B1 31:16
 0x040    FREQ_WORD       core   0x25555555    frequency word in use
 0x100    SLOT_TABLE_0    RW     0xAA555554    slots 0 to 15, slot s in bits
                                               2s+1:2s
@@ -164,7 +167,12 @@ Offset   Name            Type   Reset         Content
 
 Type "core" is a read-only register whose value comes from the core clock
 domain. The counters are 16 bits and stop at 0xFFFF. FREQ_WORD reads as
-0x25555555 (626,349,397) after ``core_rst_n``.
+0x25555555 (626,349,397) after ``core_rst_n``. The symbol error counts are
+taken as the specification, Section 4.3, gives them.
+
+Release 1.1 added SYMBOL_ERROR_A and SYMBOL_ERROR_B. In release 1.0 the ID
+reads 0x50440100, and an access to offset 0x038 or 0x03C ends with PSLVERR,
+as for any address outside the map.
 
 2.2 Status and flags
 --------------------
@@ -189,8 +197,9 @@ FLAGS      5:4     line segment overflow: stream 0, stream 1
 FLAGS      7:6     underflow (line shown black): stream 0, stream 1
 =========  ======  ===========================================================
 
-FLAGS and the counters are cleared by ``core_rst_n`` and by a commit with
-CLEAR_COUNTERS set. ``presetn`` does not clear them.
+FLAGS and the counters, the symbol error counts among them, are cleared by
+``core_rst_n`` and by a commit with CLEAR_COUNTERS set. ``presetn`` does not
+clear them, and neither does a lane reset.
 
 At path skews above 656 cycles a copy whose CRC result comes after its
 deadline counts as missing, so LINE_ERROR also counts lines shown from a

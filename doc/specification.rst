@@ -120,7 +120,8 @@ lane_X_rst_n   Lane X loses symbol lock. Its elastic buffer is emptied, and
                the reset. The path of lane X drops (Section 9.7), and the
                other path keeps the output running. After release the lane
                locks again, and the path is admitted at the next vertical
-               blank.
+               blank. The counters, the lane's symbol error count among
+               them, keep their values.
 core_rst_n     Every core unit is reset. The pixel ports show no active
                video (DE, HS and VS inactive, RGB 0). The write sides of all
                four elastic buffers are held in reset. The frequency word
@@ -131,7 +132,8 @@ core_rst_n     Every core unit is reset. The pixel ports show no active
                Status and counters read as zero after release.
 presetn        The APB registers return to their defaults. The core keeps
                the configuration that it last received and goes on running.
-               The configuration handshake is not affected by ``presetn``.
+               The configuration handshake is not affected by ``presetn``,
+               and the status and counters read as before it.
 =============  ===============================================================
 
 A port never accepts a transfer while the logic behind it is in reset. An
@@ -188,18 +190,23 @@ A code group that is not a valid data or control code for the current
 running disparity is a code error. The running disparity follows the received
 code groups: after an unbalanced group it is that group's own sign, and a
 balanced group leaves it as it was. A group that is valid at neither
-disparity leaves it unknown, and the next unbalanced group is then accepted
-at either disparity. So one corrupt group gives at most two code errors and
-never puts the check out of step with the stream. A decoded symbol is ten
-bits: bit 9 code error, bit 8 K flag, bits 7:0 the byte. A code error has
-K flag 0 and byte 0x00.
+disparity leaves it unknown, and every group up to and including the next
+unbalanced one is then accepted at either disparity, so such a group gives
+exactly one code error. A group
+that is valid only at the other disparity is a code error too, and because
+a balanced group leaves the disparity as it was, the groups after it can
+also be marked until an unbalanced group brings the check back in step. A
+decoded symbol is ten bits: bit 9 code error, bit 8 K flag, bits 7:0 the
+byte. A code error has K flag 0 and byte 0x00.
 
 3.3 Symbol lock
 ---------------
 
 The lane front end searches each word for the K28.5 code group, in either
-disparity, at all ten bit offsets. The lane is locked when a K28.5 is found
-at the same offset as the last K28.5 found before it, in an earlier word. A
+disparity, at all ten bit offsets. A K28.5 belongs to the raw word in which
+its first bit lies, and several at one offset in one word count as one. The
+lane is locked when a K28.5 is found at the same offset as the last K28.5
+found before it, in an earlier word. A
 K28.5 at another offset becomes the new candidate. In lock the offset is fixed, and eight
 aligned code groups are taken per word from the current word and the one
 before it. Lock is lost when four consecutive words each contain a code
@@ -268,6 +275,8 @@ the buffer holds ``EB_DEPTH`` + 1 words before it drops a write.
 
 Each path's deskew aligns its two lanes on the BS symbols, which a source
 sends on both lanes in the same symbol period. Lane 0 is the reference.
+While either lane of the path is not locked, both buffers are read freely,
+no lane is held and no search is made.
 
 1. While searching, both buffers are read freely until a BS is seen at the
    head of either. The reads of a lane that has shown a BS are then held back,
@@ -291,6 +300,49 @@ sends on both lanes in the same symbol period. Lane 0 is the reference.
 Up to 16 symbols of skew are tolerated in either direction. The output is a
 pair of aligned words (16 decoded symbols) with a valid flag, at most one per
 core cycle.
+
+4.3 Symbol error counts
+-----------------------
+
+Each lane has a 16-bit count of the symbols that its front end marks with a
+code error (bit 9 of a decoded symbol, Section 3.2), which covers invalid
+code groups and disparity errors alike. The count is kept in the core domain
+at the read side of the lane's elastic buffer, so it needs no crossing of its
+own. When the deskew removes a word from the head of the buffer (a read,
+Section 4.1), its eight marks are taken into a register of the core domain,
+and their number (0 to 8) is added to the count in the next core cycle. The
+count stops at 0xFFFF and never wraps. The four counts are read in
+SYMBOL_ERROR_A and SYMBOL_ERROR_B (interface description, Section 2.1)
+through the status snapshot (interface description, Section 3).
+
+A word counts exactly when the front end delivers it while the lane is
+locked (Section 3.3), it is written into the buffer, and the core reads it.
+At the edges of a lock and of the buffer this gives the window below, with
+raw word n the word in which the K28.5 that completes the lock starts.
+
+* The first word that counts holds the code groups that start in raw word
+  n + 2. Marks in earlier groups, including those that start in raw word
+  n + 1, are never counted.
+* The four words with a code error that end a lock are delivered, and their
+  marks count. Nothing counts from the next word until lock is found again.
+* A word is counted when it is read, not when it is written. A word that
+  waits in the buffer while its lane loses lock is still counted once the
+  core reads it, and a word that is never read again is not counted.
+* A write that the full buffer drops (Section 4.1) is never read and does not
+  count. A word that is in the buffer when ``lane_X_rst_n`` or ``core_rst_n``
+  is asserted is discarded without being counted, and so is a word that the
+  front end delivers while the write side is still in reset.
+* The deskew reads every word that reaches the head of the buffer, while it
+  searches and while a lane is not locked as well (Section 4.2), so every
+  word written into the buffer and not discarded counts exactly once.
+
+The counts and their mark registers are cleared by ``core_rst_n``. A commit
+with CLEAR_COUNTERS clears the counts, as it clears the other counters, and
+neither ``presetn`` nor ``lane_X_rst_n`` clears them. The clear takes effect
+in one core cycle between the commit's setup phase and the first read of
+BUSY as 0 (interface description, Section 2.3). The marks of words read
+before the setup phase are cleared, those of words read after BUSY reads 0
+are counted, and those of words read in between are either.
 
 5. MST framing
 ==============
@@ -915,10 +967,12 @@ The testbench (``tb/``) is self-checking and drives both links with source
 models written from this specification. Each run goes through its scenarios
 in order. Each scenario starts from a reset of the whole block, with new
 source models and the clocks restarted at the phases of the run's start, so
-it sees the same clock phases as when run alone. A run ends with BENCH PASS. The reference model (``model/``)
-implements the coding of Sections 3, 6 and 7, the selection of Section 9.3
-and the late copies of Section 9.9, and its cases in ``tests/cases/`` are
-checked against the testbench's source models.
+it sees the same clock phases as when run alone. A run ends with BENCH
+PASS. The reference model (``model/``) implements the coding of Sections 3,
+6 and 7, the selection of Section 9.3 and the late copies of Section 9.9,
+and its cases in ``tests/cases/`` are checked against the testbench's
+source models. It also implements the symbol error counts of Section 4.3,
+which its own self-test pins rule by rule, and which have no case file.
 
 The runs and their scenarios are listed below.
 
@@ -935,13 +989,21 @@ copy_selection  crc_errors, selection, lost_vbid
 packets         rs_packets, msa_mismatch
 segment_limits  overflow, reference_behind, path_skew
 resets          reset_core, reset_lane, reset_apb, core_clock_late
-apb_regs        apb_regs
+apb_regs        symbol_errors, apb_regs
 past_deadline   skew_past_deadline, skew_far_behind
 ==============  ==========================================================
 
 The scenarios are described below. A run takes its clocks from its first
 scenario. The scenarios of run paths_in_step need equal lane clock phases on
 both paths, so that both paths' words reach the line buffer together.
+
+A code error is injected by sending one code group as ten ones, which is
+valid at neither disparity and forms no K28.5 with its neighbours. The
+groups after it are the encoder's own, so each such group gives one code
+error (Section 3.2) and every symbol error count is known in advance.
+Where the pixel ports are checked, these groups are placed in unallocated
+slots and never in two adjacent words, so the streams and the lock are not
+disturbed.
 
 ==================  =========================================================
 Scenario            What it shows
@@ -966,17 +1028,36 @@ rs_packets          correctable and uncorrectable nibble errors in MSA and
 msa_mismatch        a timing field that differs between the paths, and an MSA
                     outside the frequency range
 reset_core          core_rst_n alone in mid-traffic, an access in the first
-                    cycle after it, and commits before and during it
-reset_lane          each lane reset alone in mid-traffic
-reset_apb           presetn alone after an odd and an even number of commits
+                    cycle after it, and commits before and during it, with
+                    the symbol error counts of every lane read with PSLVERR
+                    in the reset and as zero after it
+reset_lane          each lane reset alone in mid-traffic, with every symbol
+                    error count kept, the lane's own register read first
+                    after the release
+reset_apb           presetn alone after an odd and an even number of
+                    commits, with the symbol error counts kept and each of
+                    their registers read in the first cycle after a release
 core_clock_late     core_clk stopped across the release of core_rst_n while
                     path A's lanes run, with one and then two writes a lane
                     dropped before the third core clock edge, the second
                     after the second edge; FLAGS must show both lanes'
                     overflow after one drop and neither after two (Section
                     4.1), and none after a release with every clock
-                    running; the pixel ports are not checked
-apb_regs            every register, a slot-table switch at ACT to tables of
+                    running. A last core reset clears path A's symbol
+                    error counts, and both registers read zero from the
+                    first access served after its release. The pixel ports
+                    are not checked.
+symbol_errors       code errors on each lane alone, up to all eight symbols
+                    of a word, read exactly in both registers. At the first
+                    lock and after a loss, marks after the candidate K28.5
+                    and in raw word n + 1 are not counted and those in
+                    n + 2 are. The four marked words that end a lock count,
+                    and the next word and those while unlocked do not.
+                    Every lane is filled to 0xFFFA and held at 0xFFFF by 40
+                    more marks with no write dropped, and CLEAR_COUNTERS
+                    clears the counts. The pixel ports are not checked.
+apb_regs            every register and the ID of release 1.1 (0x50440101),
+                    a slot-table switch at ACT to tables of
                     13 slots a stream (the thirteenth ignored), and then test
                     mode (``scan_mode`` 1, ``scan_en`` 0) with every clock
                     from ``scan_clk`` at 50 ns, a lane reset held off and

@@ -14,6 +14,7 @@ import packets
 import pixels
 import reed_solomon
 import selection
+import symbol_errors
 from line_code import BS, BE, SS, SE, SR, ACT, SF, CODE_ERROR, K_FLAG
 from scrambler import Scrambler
 
@@ -501,6 +502,158 @@ def test_selection_past_half_a_line():
     assert discarded == Copy(True, selection.MISSING, False)
     assert select(selection.PATH_A, (failed, discarded), False) == (selection.PATH_A, True, False)
     assert select(selection.PATH_A, (cut, discarded), False) == (selection.BLACK, False, True)
+
+
+# ============================================================================
+# Symbol error counts
+# ============================================================================
+
+FILL = 0xB5                                       # D.21.5, one code at either disparity
+INVALID = line_code.bits_to_code("1111101010")    # seven ones, no code at either
+
+
+def error_lane(words, locks=(0, 8), corrupt=(), offset=0):
+    """Raw words of a lane of fill with K28.5 at the groups in locks.
+
+    Group g starts in raw word g // 8 at every offset. corrupt maps a group
+    to the code sent in its place.
+    """
+    symbols = [FILL] * (8 * words)
+    for group in locks:
+        symbols[group] = BS
+    return coded_lane(symbols, corrupt, offset)
+
+
+def coded_lane(symbols, corrupt=(), offset=0):
+    codes, _ = line_code.encode_symbols(symbols)
+    for group, code in dict(corrupt).items():
+        codes[group] = code
+    return line_code.codes_to_words(codes, offset)
+
+
+def marked_words(words):
+    return [(start, symbol_errors.marks(symbols))
+            for start, symbols in symbol_errors.delivered_words(words)
+            if symbol_errors.marks(symbols)]
+
+
+def test_no_count_before_lock():
+    errors = {group: INVALID for group in (16, 24, 40)}
+    for locks in [(8,), (0, 2)]:
+        words = error_lane(8, locks, errors)
+        front_end = symbol_errors.LaneFrontEnd()
+        assert not any(front_end.step(word) for word in words)
+        assert not front_end.locked
+        assert symbol_errors.count_lane(words) == 0
+
+    words = error_lane(8, (0, 2, 8), errors)
+    assert symbol_errors.delivered_words(words)[0][0] == 3
+    assert symbol_errors.count_lane(words) == 2
+
+
+def test_count_window_after_lock():
+    # The completing K28.5 starts in raw word 1 and, at offset 5, ends in 2
+    for offset in (0, 5):
+        words = error_lane(8, (7, 15), {23: INVALID}, offset)
+        assert symbol_errors.delivered_words(words)[0][0] == 3
+        assert symbol_errors.count_lane(words) == 0
+        words = error_lane(8, (7, 15), {24: INVALID}, offset)
+        assert marked_words(words) == [(3, 1)]
+        assert symbol_errors.count_lane(words) == 1
+
+
+def test_errored_words_that_end_lock():
+    # Three errored words, a clean one, then four more that end the lock
+    errors = {8 * word + 3: INVALID for word in (3, 4, 5, 7, 8, 9, 10, 11, 12)}
+    first = error_lane(14, (0, 8), errors)
+    words = marked_words(first)
+    assert [start for start, _ in words] == [3, 4, 5, 7, 8, 9, 10]
+    assert symbol_errors.count_lane(first) == 7
+    assert symbol_errors.delivered_words(first)[-1][0] == 10
+
+    # Lock again at another offset, counted from two words on
+    second = error_lane(8, (0, 8), {16: INVALID, 24: INVALID}, offset=3)
+    assert symbol_errors.count_lane(first + second) == 8
+
+
+def test_one_corrupt_group():
+    # No code at either disparity: one mark, then either disparity accepted
+    symbols = [BS] + [FILL] * 7 + [BS] + [FILL] * 39
+    symbols[30] = 0x03
+    words = coded_lane(symbols, {28: INVALID})
+    assert marked_words(words) == [(3, 1)]
+    assert symbols_marked(words) == [28]
+
+    # Unbalanced code of the other disparity: also marks the next unbalanced group
+    symbols[24:31] = [0x03, 0x03, FILL, FILL, 0x03, FILL, 0x03]
+    codes, _ = line_code.encode_symbols(symbols)
+    other = line_code.encode(0x03, line_code.POSITIVE)[0]
+    assert codes[28] != other
+    words = coded_lane(symbols, {28: other})
+    assert symbols_marked(words) == [28, 30]
+    assert symbol_errors.count_lane(words) == 2
+
+    # Balanced code of the other disparity: one mark
+    symbols[24:31] = [0x03, 0x03, FILL, FILL, 0x63, FILL, 0x03]
+    other = line_code.encode(0x63, line_code.POSITIVE)[0]
+    words = coded_lane(symbols, {28: other})
+    assert symbols_marked(words) == [28]
+    assert symbol_errors.count_lane(words) == 1
+
+
+def symbols_marked(words):
+    return [8 * start + index
+            for start, symbols in symbol_errors.delivered_words(words)
+            for index, symbol in enumerate(symbols) if symbol & CODE_ERROR]
+
+
+def test_eight_marks_in_one_word():
+    errors = {group: INVALID for group in range(32, 40)}
+    errors[50] = INVALID
+    words = error_lane(8, (0, 8), errors)
+    assert marked_words(words) == [(4, 8), (6, 1)]
+    assert symbol_errors.count_lane(words) == 9
+
+
+def test_count_saturates():
+    count = symbol_errors.SymbolErrorCount()
+    errored = [CODE_ERROR] * 8
+    for _ in range(8191):
+        count.cycle(errored)
+    assert count.cycle(errored[:7]) == 0xFFF8
+    assert count.cycle(errored) == 0xFFFF
+    assert count.cycle(errored) == 0xFFFF
+    assert count.cycle() == 0xFFFF
+
+    count = symbol_errors.SymbolErrorCount()
+    for _ in range(8191):
+        count.cycle(errored)
+    count.cycle(errored)
+    assert count.cycle() == 0xFFFF
+
+
+def test_count_clear():
+    count = symbol_errors.SymbolErrorCount()
+    three = [CODE_ERROR] * 3 + [FILL] * 5
+    two = [CODE_ERROR] * 2 + [FILL] * 6
+    one = [CODE_ERROR] + [FILL] * 7
+    values = [count.cycle(three), count.cycle(two), count.cycle(one, clear=True),
+              count.cycle(), count.cycle(three), count.cycle()]
+    assert values == [0, 3, 0, 1, 1, 4]
+
+
+def test_symbol_error_registers():
+    counts = [0x1234, 0xFFFF, 0x0001, 0x8000]
+    registers = symbol_errors.symbol_error_registers(counts)
+    assert registers == (0xFFFF1234, 0x80000001)
+    assert symbol_errors.counts_from_registers(registers) == counts
+    assert symbol_errors.symbol_error_registers([0xFFFF, 0, 0, 0]) == (0x0000FFFF, 0)
+    try:
+        symbol_errors.symbol_error_registers([0x10000, 0, 0, 0])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("accepted a 17-bit count")
 
 
 # ============================================================================
