@@ -195,3 +195,189 @@ R2-5      Gray buses worst bit 0.818 ns, skew 0.174 ns at ss   Gray bus check
 
 The unit tests and the line-slot models are not part of the sign-off run,
 and no result of theirs at 15a2163 is recorded.
+
+4. Review of ECO 1 (release 1.1)
+================================
+
+The symbol error counters of release 1.1 and the ECO plan that adds them to
+the routed database of release 1.0 (run record of ECO 1, Sections 1 and 2)
+were reviewed against the requirements, the specification change and the
+plan alone, by working concrete cases through them. The findings and what
+was done about each are listed below. Severity is given as for the plan
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - Lane A1 held in reset while A0 runs: if the deskew held A0 on a BS
+       waiting for A1, A0's buffer would drop every write and its count
+       would stop.
+     - serious
+     - The released deskew reads both buffers freely while either lane is
+       not locked. Section 4.2 of the specification now states it.
+     - Bench, marks on A0 while A1 is held in reset (run ``resets``).
+   * - E1-2
+     - "Gated with the buffer's read" left open which read: a read request
+       without head valid would add a stale head's marks every cycle.
+     - moderate
+     - The marks are taken when the deskew removes a valid head word, and
+       the specification says so.
+     - Bench scenario ``symbol_errors``: after a lock loss the next word and
+       the words while unlocked do not count, and every lane reads exactly
+       0xFFFA, which a model counting on head valid alone fails.
+   * - E1-3
+     - A count register without reset adds a word read before
+       ``core_rst_n`` at the first edge after release.
+     - moderate
+     - The mark registers are reset by ``core_rst_n`` and are not cleared by
+       CLEAR_COUNTERS.
+     - Bench, reads in the first cycle after the core reset (run
+       ``resets``).
+   * - E1-4
+     - The core cycle of a clear cannot be seen at the ports, so "lost in
+       the cycle before the clear" cannot be tested.
+     - moderate
+     - The specification bounds the clear by the commit's setup phase and
+       the first read of BUSY as 0.
+     - Bench, marks across a commit with CLEAR_COUNTERS.
+   * - E1-5
+     - The new sentence that ``presetn`` leaves the counts readable rests on
+       the ``pclk`` snapshot copy being reset by the core reset alone.
+     - moderate
+     - The copy and both handshake ends are reset by the core reset, as the
+       interface description, Section 2.3, gives for the handshake.
+     - Bench, reads in the first cycle after ``presetn`` (run ``resets``).
+   * - E1-6
+     - A lane reset clears the buffer's head valid at any moment. A register
+       behind the popcount can take a glitch of the sum, 15 for a word of at
+       most 8 marks.
+     - moderate
+     - The register takes the eight gated marks, each of which holds its
+       mark or 0, and the sum is formed after it.
+     - Structure of the RTL change. Not simulated, since no zero-delay run
+       shows it.
+   * - E1-7
+     - A new gate that connects only to new cells has no start cell to
+       average, and a mean over clock or reset nets pulls every flop to the
+       centre of thousands of sinks.
+     - moderate
+     - Means are iterated over new and start cells, nets of more than 32
+       pins left out, and the new cells are then spread by a global
+       placement among the locked start cells.
+     - ECO netlist stage log (displacement), slack of the ECO layout.
+   * - E1-8
+     - A new flop far from its clock peer loads that leaf with a long wire
+       and can break the 150 ps clock pin slew.
+     - moderate
+     - Each new flop takes the leaf of its nearest peer with the same clock
+       source, and the stage reports the largest distance.
+     - Clock report and sign-off clock checks on the ECO layout.
+   * - E1-9
+     - A new flop entered just ahead of a synchronizer's second stage puts a
+       flop between the two stages in the chain.
+     - serious
+     - No synchronizer stage is a place of entry.
+     - Crossings check and scan shift simulation on the ECO layout.
+   * - E1-10
+     - The plan's sweep and the moved clock buffer fail a frozen placement
+       with no exception, and no goal bounds the ECO.
+     - serious
+     - The swept cells and the moved and resized clock drivers are listed
+       with a reason, and the plan derives goals for cells added, removed,
+       resized and moved and for nets rerouted.
+     - Sign-off frozen and goals checks of the ECO level.
+   * - E1-11
+     - A repair that upsizes a locked start cell with no free site beside it
+       moves it or overlaps its neighbour.
+     - moderate
+     - Repair may not touch start cells and buffers their nets instead.
+     - Frozen placement, cells_moved goal.
+   * - E1-12
+     - A new cell under an existing met1 wire makes the router move an
+       untouched net, a Gray pointer bit among them.
+     - moderate
+     - Accepted and counted in nets_rerouted, and the Gray bus check runs
+       again on the ECO layout.
+     - nets_rerouted goal, Gray bus check on the ECO layout.
+   * - E1-13
+     - A snapshot packed in address order would shift FREQ_WORD's register
+       names; the copied cones duplicate the deskew read logic; copied
+       decode gates would load the APB port nets ahead of their buffers.
+     - moderate
+     - New snapshot fields sit above the old ones, so every kept register
+       keeps its function. The duplicated read logic is accepted and
+       counted. A port source is taken at its input buffer's output.
+     - Sign-off equivalence and RTL checks of the ECO level, cells_added
+       goal.
+   * - E1-14
+     - An antenna diode never drives a load, so a sweep by loads removes
+       every diode or none.
+     - moderate
+     - A diode is removed only with its deleted net. Tap, fill and decap
+       cells are never swept.
+     - Antenna check on the ECO layout.
+   * - E1-15
+     - A clock buffer from an inverting trunk station can invert the gate's
+       clock, and one clkbuf_16 keeps 150 ps only up to about 133 fF.
+     - moderate
+     - The new driver copies the branch buffer and takes the branch buffer's
+       own input, so the polarity is kept. Its slew is measured.
+     - Clock report at tt on sign-off's parasitics.
+   * - E1-16
+     - The late SRAM clock pins are judged on estimated wires only, and the
+       rule's basis is not stated.
+     - moderate
+     - The clock report gives the latest sink on estimated wires and on
+       sign-off's extracted parasitics, and judges both.
+     - Clock report of the ECO layout.
+   * - E1-17
+     - No bench change was named for the new rules, and the release bench
+       reads ID 0x50440100.
+     - moderate
+     - The bench patch adds the checks to the existing runs (Section 14 of
+       the specification).
+     - Whole sign-off run of the ECO level.
+   * - E1-18
+     - Crossing entries or exceptions named by a pattern that the new
+       snapshot bits miss would leave them unlisted.
+     - moderate
+     - The crossing entries name the snapshot buses whole.
+     - Crossings check of the ECO level.
+   * - E1-19
+     - Firmware that reads and then clears loses the counts of up to 67
+       ``pclk`` cycles.
+     - moderate
+     - The integration description advises reading differences without
+       clearing.
+     - None, a usage note.
+   * - E1-20
+     - "Every delivered word counts" is false for a word delivered while the
+       write side is still in reset.
+     - minor
+     - The rule now counts every word written into the buffer.
+     - Specification, Section 4.3.
+   * - E1-21
+     - The snapshot was cited in the wrong section of the interface
+       description.
+     - minor
+     - Cited as Section 3.
+     - None.
+   * - E1-22
+     - The ``pclk`` chain must take all 64 new ``pclk`` flops.
+     - minor
+     - Chain 21 goes from 557 to 621 flops, and the integration description
+       gives the new lengths.
+     - Scan shift simulation of the ECO layout.
+   * - E1-23
+     - A popcount behind the read strobe lengthens the read path.
+     - minor
+     - The marks are registered first (E1-6), and the sum is formed from
+       registers.
+     - Sign-off slack of the ECO level.
