@@ -27,6 +27,7 @@ EQUIVALENCE_DIR = $(BUILD)/equiv
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/eco1.mk
 include scripts/checks.mk
 
 # The layout stages name the placed design that CI stops at, and the final

@@ -53,11 +53,12 @@ gray_bus_check: $(GRAY_BUS_LAYOUT)
 
 # FOUR_STATE_TEST=open_reset runs a copy of the top whose core reset
 # synchronizer is left unconnected, which must fail.
-FOUR_STATE_TEST ?=
+FOUR_STATE_TEST   ?=
+FOUR_STATE_DESIGN ?= design.json
 
-four_state: design.json $(RTL_FILES) tests/four_state/four_state_tb.sv
+four_state: $(FOUR_STATE_DESIGN) $(RTL_FILES) tests/four_state/four_state_tb.sv
 	FOUR_STATE_SIMULATE="$(call simulate_list,four_state_tb)" \
-	    tclsh scripts/four_state.tcl design.json \
+	    tclsh scripts/four_state.tcl $(FOUR_STATE_DESIGN) \
 	    $(CHECKS_DIR)/four_state$(if $(FOUR_STATE_TEST),_$(FOUR_STATE_TEST)) $(FOUR_STATE_TEST)
 
 # ============================================================================

@@ -3,9 +3,13 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
-#                [-rd width=PIXELS]
+#                [-rd width=PIXELS] [-rd start=DEF]
+#
+# With start, the cells that the DEF holds and the start DEF does not (an
+# ECO's cells) are marked in red.
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -19,6 +23,7 @@ sram_lef = f"{pdk_root}/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kby
 def_file = def_file_arg = globals().get("def")
 png_file = globals().get("png")
 width = int(globals().get("width", "1600"))
+start_file = globals().get("start")
 if not def_file or not png_file:
     sys.exit("layout_picture.py: give -rd def=FILE -rd png=FILE")
 
@@ -71,6 +76,55 @@ while not iterator.at_end():
 for cell in layout.each_cell():
     if "tapvpwrvgnd" in cell.name or "__fill" in cell.name or "__decap" in cell.name:
         view.hide_cell(cell.cell_index(), 0)
+
+# Cells new since the start, each drawn at least 6 um wide so that it shows
+COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)')
+PHYSICAL = re.compile(r'__(fill|decap|tapvpwrvgnd)')
+
+
+def components(path):
+    placed = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith('COMPONENTS'):
+                inside = True
+            elif line.startswith('END COMPONENTS'):
+                break
+            elif inside:
+                match = COMPONENT.match(line)
+                if match and not PHYSICAL.search(match.group(2)):
+                    placed[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    return placed
+
+
+if start_file:
+    start_names = set(components(start_file))
+    marked = 0
+    eco_layer = layout.layer(db.LayerInfo(1000, 0, "ECO"))
+    top = layout.top_cell()
+    for name, (master, x, y) in components(def_file).items():
+        if name in start_names:
+            continue
+        cell = layout.cell(master)
+        size = cell.dbbox() if cell is not None else db.DBox(0, 0, 1, 1)
+        half = max(3.0, size.width() / 2, size.height() / 2)
+        cx = x / 1000.0 + size.width() / 2
+        cy = y / 1000.0 + size.height() / 2
+        top.shapes(eco_layer).insert(db.DBox(cx - half, cy - half, cx + half, cy + half))
+        marked += 1
+    view.add_missing_layers()
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        if node.layer_index() == eco_layer:
+            node.visible = True
+            node.fill_color = 0xe02020
+            node.frame_color = 0xa00000
+            node.dither_pattern = 0
+            view.set_layer_properties(iterator, node)
+        iterator.next()
+    print(f"layout_picture.py: {marked} cells new since {start_file} marked")
 
 bbox = layout.top_cell().dbbox()
 view.zoom_box(bbox)

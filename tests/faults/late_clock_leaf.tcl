@@ -7,8 +7,12 @@ source [file join [file dirname [info script]] .. .. flow common.tcl]
 set delay_master sky130_fd_sc_hd__clkdlybuf4s50_1
 set delay_cells  4
 
+# The stage can be named, as for another layout level.
+set stage cts
+if {[info exists ::env(FAULT_STAGE)]} { set stage $::env(FAULT_STAGE) }
+
 load_kit
-read_db $build_dir/cts.odb
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 # Leaf buffer of a lane B1 read pointer synchronizer
@@ -41,5 +45,5 @@ for {set index 1} {$index <= $delay_cells} {incr index} {
 $leaf_input disconnect
 $leaf_input connect $previous
 
-write_db $build_dir/cts.odb
+write_db $build_dir/$stage.odb
 puts "late clock leaf: $delay_cells $delay_master cells ahead of [$leaf getName]"

@@ -6,8 +6,10 @@
 import re
 import sys
 
-NETLIST = 'build/layout/final.v'
-CHAIN_REPORT = 'build/layout/scan_chains.rpt'
+# Another layout level's folder can be named on the command line.
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else 'build/layout'
+NETLIST = f'{LAYOUT}/final.v'
+CHAIN_REPORT = f'{LAYOUT}/scan_chains.rpt'
 CHAIN = 21
 
 # Last flop of the chain

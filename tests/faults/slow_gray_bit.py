@@ -9,7 +9,8 @@ import sys
 
 NET = r'u_elastic_a0\.write_gray\[2\]'
 SCALE = 40.0
-SPEF_FILES = ['build/layout/final_ss.spef', 'build/layout/final_ff.spef']
+# The files can be named on the command line, as for another layout level.
+SPEF_FILES = sys.argv[1:] or ['build/layout/final_ss.spef', 'build/layout/final_ff.spef']
 
 # Resistance and ground capacitance of the bit grow as for a wire forty times
 # its length. Coupling capacitance is left alone, so that the totals of the

@@ -6,7 +6,8 @@
 import re
 import sys
 
-DEF_FILE = 'build/layout/scan_stitch.def'
+# Another level's placed DEF can be named on the command line.
+DEF_FILE = sys.argv[1] if len(sys.argv) > 1 else 'build/layout/scan_stitch.def'
 SRAM = 'u_line_buffer_1.u_bank1.u_macro'
 
 # The origin stays where it was, so only the orientation is wrong.
