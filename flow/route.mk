@@ -7,7 +7,8 @@ ROUTE_COMMON = flow/route_common.tcl constraints/shift.sdc
 
 KLAYOUT = klayout -zz
 
-.PHONY: $(ROUTE_STAGES) gds final views view_record stage_reports clock_report_cts pictures
+.PHONY: $(ROUTE_STAGES) gds final views view_record view_plant_hold view_plant_pin view_plant_label \
+        stage_reports clock_report_cts pictures
 
 # ============================================================================
 # Stages
@@ -49,7 +50,11 @@ final: gds
 # GDS, LEF abstract, Liberty models at ss and ff, netlist, parasitics and
 # both modes' constraints, gathered in one folder. Each Liberty model and
 # each mode's constraints are written in a session of their own.
-VIEW_DIR   = $(BUILD)/views
+# A level's views and record lie beside its layout folder (build/views and
+# build/view_record for build/layout), so that another level, such as an ECO,
+# needs only its own LAYOUT_DIR and VIEW_SIGNOFF.
+VIEW_LEVEL = $(patsubst %/,%,$(dir $(patsubst %/,%,$(LAYOUT_DIR))))
+VIEW_DIR   = $(VIEW_LEVEL)/views
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(TOP),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 view_session = mkdir -p $(VIEW_DIR); \
@@ -65,6 +70,10 @@ $(VIEW_DIR)/$(TOP)_ff.lib: flow/views.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_SDC) 
 
 $(VIEW_DIR)/$(TOP)_%.sdc: flow/view_sdc.tcl constraints/%.sdc $(LAYOUT_DIR)/final.odb $(LAYOUT_COMMON)
 	$(call view_session,VIEW_MODE=$*,flow/view_sdc.tcl,view_sdc_$*)
+
+# make takes the layout's parasitics for intermediate files of this rule
+# when they are marked old with -o, and would delete them after the copy.
+.SECONDARY: $(LAYOUT_DIR)/final_ss.spef $(LAYOUT_DIR)/final_ff.spef
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(LAYOUT_DIR)/final_%.spef
 	mkdir -p $(VIEW_DIR)
@@ -89,8 +98,10 @@ views: $(VIEW_FILES)
 # Liberty alone, once with their own parasitics and once with sign-off's,
 # and the Liberty models are timed as a chip level would see them. The
 # record compares these with the layout and with sign-off's reports.
-VIEW_RECORD_DIR = $(BUILD)/view_record
+VIEW_RECORD_DIR = $(VIEW_LEVEL)/view_record
 VIEW_SIGNOFF    = $(BUILD)/signoff/$(TOP)
+# KLayout's Python module reads the GDS.
+VIEW_PYTHON     = $(or $(PYTHON_EXE),python3)
 # The open timer, because the layout flow's own timer took 0.21 ns less
 # latency at the output budgets' -reference_pin than sign-off did at ss
 VIEW_TIMER      = sta -no_splash -exit
@@ -125,9 +136,46 @@ $(VIEW_RECORD_DIR)/spef_%.txt: scripts/view_timing.tcl $(VIEW_FILES)
 $(VIEW_RECORD_DIR)/model_%.txt: scripts/view_model.tcl $(VIEW_FILES)
 	$(call view_timer,$@,VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_CELL_LIB_$*),scripts/view_model.tcl)
 
+view_record_args = --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
+    --signoff $(VIEW_SIGNOFF) --runs $(VIEW_RECORD_DIR)
+
 view_record: $(VIEW_RECORD_INPUTS) $(LAYOUT_DIR)/final.def scripts/view_record.py
-	python3 scripts/view_record.py --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
-	    --signoff $(VIEW_SIGNOFF) --runs $(VIEW_RECORD_DIR) --out $(VIEW_RECORD_DIR)/record.txt
+	$(VIEW_PYTHON) scripts/view_record.py $(view_record_args) --out $(VIEW_RECORD_DIR)/record.txt
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Each target runs the record on one bad input and must fail: the hold arcs
+# of one input moved in a copy of a Liberty model, which is then timed again,
+# one rectangle of a pin moved in a copy of the LEF, or the GDS labels of a
+# pin renamed as they are read.
+VIEW_PLANT_DIR    = $(VIEW_RECORD_DIR)/plant
+VIEW_PLANT_CORNER = ss
+VIEW_PLANT_PORT   = lane_a0_data[57]
+VIEW_PLANT_NS     = 0.050
+VIEW_PLANT_PIN    = pix0_de
+VIEW_PLANT_MOVE   = 0.005
+VIEW_PLANT_LIB    = $(VIEW_PLANT_DIR)/$(TOP)_$(VIEW_PLANT_CORNER).lib
+
+view_plant_hold: $(VIEW_RECORD_INPUTS) $(LAYOUT_DIR)/final.def scripts/view_record.py
+	mkdir -p $(VIEW_PLANT_DIR)
+	$(VIEW_PYTHON) scripts/view_record.py --shift-hold '$(VIEW_PLANT_PORT)' $(VIEW_PLANT_NS) \
+	    $(VIEW_DIR)/$(TOP)_$(VIEW_PLANT_CORNER).lib $(VIEW_PLANT_LIB)
+	$(call view_timer,$(VIEW_PLANT_DIR)/model_$(VIEW_PLANT_CORNER).txt,VIEW_CORNER=$(VIEW_PLANT_CORNER) \
+	    VIEW_CELL_LIB=$(VIEW_CELL_LIB_$(VIEW_PLANT_CORNER)) VIEW_MODEL_LIB=$(VIEW_PLANT_LIB),scripts/view_model.tcl)
+	$(VIEW_PYTHON) scripts/view_record.py $(view_record_args) \
+	    --model $(VIEW_PLANT_DIR)/model_$(VIEW_PLANT_CORNER).txt --out $(VIEW_PLANT_DIR)/hold.txt
+
+view_plant_pin: $(VIEW_RECORD_INPUTS) $(LAYOUT_DIR)/final.def scripts/view_record.py
+	mkdir -p $(VIEW_PLANT_DIR)
+	$(VIEW_PYTHON) scripts/view_record.py $(view_record_args) \
+	    --plant-pin '$(VIEW_PLANT_PIN)' --plant-move $(VIEW_PLANT_MOVE) --out $(VIEW_PLANT_DIR)/pin.txt
+
+view_plant_label: $(VIEW_RECORD_INPUTS) $(LAYOUT_DIR)/final.def scripts/view_record.py
+	mkdir -p $(VIEW_PLANT_DIR)
+	$(VIEW_PYTHON) scripts/view_record.py $(view_record_args) \
+	    --plant-label '$(VIEW_PLANT_PIN)' --out $(VIEW_PLANT_DIR)/label.txt
 
 # ============================================================================
 # Reports

@@ -39,9 +39,13 @@ puts $wrapper "    perak_dprx u_block ([join [lmap name $names { format ".%s(%s)
 puts $wrapper "endmodule"
 close $wrapper
 
+# A copy of the model can be timed in its place, to plant a fault.
+set model_lib $view_dir/perak_dprx_$corner.lib
+if {[info exists ::env(VIEW_MODEL_LIB)]} { set model_lib $::env(VIEW_MODEL_LIB) }
+
 # The kit's library gives the ports' driving cell.
 read_liberty $::env(VIEW_CELL_LIB)
-read_liberty $view_dir/perak_dprx_$corner.lib
+read_liberty $model_lib
 read_verilog $wrapper_file
 link_design model_chip
 
@@ -80,24 +84,31 @@ dict for {port entry} $port_clock {
 # Port times
 # ============================================================================
 
-# An output's time is its arrival after the clock edge at the clock port.
-# An input's time is how long before the capturing edge its data must reach
-# the port, less the drive cell's own delay there.
+# An output's time is its arrival after the clock edge at the clock port,
+# the latest at max and the earliest at min. An input's time at max is how
+# long before the capturing edge its data must reach the port, and at min
+# how long after that edge it must stay, each less the drive cell's own
+# delay there.
 set out [open $report w]
 puts $out "model $corner"
-dict for {port entry} $port_clock {
-    lassign $entry kind clock
-    set option [expr {$kind eq "output" ? "-to" : "-from"}]
-    foreach end [find_timing_paths -path_delay max $option [get_ports $port] -group_path_count 1 -endpoint_path_count 1] {
-        if {[$end is_unconstrained]} { continue }
-        if {$kind eq "output"} {
-            set time [$end data_arrival_time]
-        } else {
-            set drive [[sta::vertex_worst_arrival_path [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0] max] arrival]
-            set period [[$end target_clk] period]
-            set time [expr {$period - [$end slack] - $drive}]
+foreach side {max min} {
+    dict for {port entry} $port_clock {
+        lassign $entry kind clock
+        set option [expr {$kind eq "output" ? "-to" : "-from"}]
+        foreach end [find_timing_paths -path_delay $side $option [get_ports $port] -group_path_count 1 -endpoint_path_count 1] {
+            if {[$end is_unconstrained]} { continue }
+            if {$kind eq "output"} {
+                set time [$end data_arrival_time]
+            } else {
+                set drive [[sta::vertex_worst_arrival_path [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0] $side] arrival]
+                if {$side eq "max"} {
+                    set time [expr {[[$end target_clk] period] - [$end slack] - $drive}]
+                } else {
+                    set time [expr {-[$end slack] + $drive}]
+                }
+            }
+            puts $out [format "model %s %s %s %s %.6f" $side $kind $port $clock [expr {$time * 1e9}]]
         }
-        puts $out [format "model max %s %s %s %.6f" $kind $port $clock [expr {$time * 1e9}]]
     }
 }
 close $out

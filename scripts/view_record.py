@@ -55,7 +55,7 @@ def pin_group(name):
 
 
 def read_lef(path):
-    macro = {'pins': {}, 'obstructions': set(), 'size': None}
+    macro = {'name': None, 'pins': {}, 'obstructions': set(), 'size': None, 'foreign': None, 'origin': None}
     pin = None
     layer = None
     in_obs = False
@@ -68,6 +68,10 @@ def read_lef(path):
                 key = words[0]
                 if key == 'SIZE':
                     macro['size'] = (float(words[1]), float(words[3]))
+                elif key == 'MACRO':
+                    macro['name'] = words[1]
+                elif key in ('FOREIGN', 'ORIGIN') and pin is None:
+                    macro[key.lower()] = tuple(words[1:])
                 elif key == 'PIN':
                     pin = {'name': words[1], 'rects': [], 'use': None, 'direction': None}
                     macro['pins'][words[1]] = pin
@@ -216,6 +220,161 @@ def compare_pins(lef, die, def_pins):
 
 
 # ============================================================================
+# GDS pins
+# ============================================================================
+
+# GDS layer, pin datatype and label datatype of each routing layer, from the
+# layer map of the platform's KLayout technology that the GDS was written
+# with ($FLOW_HOME/platforms/sky130hd/sky130hd.lyt: met1.pin 68/16,
+# met1.label 68/5 and so on, and its DEF reader's pin datatype 16 and label
+# datatype 5).
+GDS_PIN_LAYERS = {
+    'li1':  (67, 16, 5),
+    'met1': (68, 16, 5),
+    'met2': (69, 16, 5),
+    'met3': (70, 16, 5),
+    'met4': (71, 16, 5),
+    'met5': (72, 16, 5),
+}
+# A planted pin rectangle is moved east, by one manufacturing grid step
+# unless told otherwise.
+PLANT_MOVE_UM = 0.005
+
+
+def read_gds_pins(path, top_name):
+    """Pin boxes and labels of the top cell alone, by layer, in database
+    units. The cells' own pins lie in the cells and are not read."""
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise RecordError('the klayout module is needed to read the GDS')
+    if not os.path.isfile(path):
+        raise RecordError(f'missing file: {path}')
+
+    layer_map = db.LayerMap()
+    targets = {}
+    for layer, (number, pin_type, label_type) in GDS_PIN_LAYERS.items():
+        for role, datatype in (('pin', pin_type), ('label', label_type)):
+            layer_map.map(db.LayerInfo(number, datatype), len(targets))
+            targets[(number, datatype)] = (layer, role)
+    options = db.LoadLayoutOptions()
+    options.set_layer_map(layer_map, False)
+    layout = db.Layout()
+    try:
+        layout.read(path, options)
+    except RuntimeError as error:
+        raise RecordError(f'{path}: cannot read: {error}')
+    tops = list(layout.top_cells())
+    if len(tops) != 1 or tops[0].name != top_name:
+        raise RecordError(f'{path}: top cells {[cell.name for cell in tops]}, not {top_name} alone')
+
+    boxes = defaultdict(list)
+    labels = []
+    odd = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layer, role = targets[(info.layer, info.datatype)]
+        for shape in tops[0].shapes(index).each():
+            if role == 'label' or shape.is_text():
+                if role == 'label' and shape.is_text():
+                    labels.append((layer, shape.text_string, shape.text_pos.x, shape.text_pos.y))
+                continue
+            if shape.is_box():
+                box = shape.box
+            elif (shape.is_polygon() or shape.is_path()) and shape.polygon.is_box():
+                box = shape.polygon.bbox()
+            else:
+                odd.append((layer, shape.bbox))
+                continue
+            boxes[layer].append((box.left, box.bottom, box.right, box.top))
+    return layout.dbu, boxes, labels, odd
+
+
+def compare_gds_pins(lef, dbu, boxes, labels, odd):
+    """Every LEF rectangle must have an equal GDS pin shape on its layer and
+    every pin a label of its name inside one of its rectangles. Every GDS pin
+    shape and label must belong to a LEF pin."""
+    faults = []
+    if lef['foreign'] is None or lef['foreign'][0] != lef['name'] or \
+            any(float(value) != 0.0 for value in lef['foreign'][1:3]) or \
+            (lef['origin'] is not None and any(float(value) != 0.0 for value in lef['origin'][:2])):
+        faults.append(f'LEF origin or foreign cell {lef["foreign"]} is not {lef["name"]} at 0 0')
+    for layer, bbox in odd:
+        faults.append(f'GDS {layer} pin shape at {bbox} is not a rectangle')
+
+    unmatched = {layer: defaultdict(int) for layer in GDS_PIN_LAYERS}
+    for layer, found in boxes.items():
+        for box in found:
+            unmatched[layer][box] += 1
+    summary = defaultdict(lambda: {'pins': set(), 'rects': 0, 'shapes': 0, 'equal': 0, 'labels': 0, 'inside': 0})
+    for layer, found in boxes.items():
+        summary[layer]['shapes'] = len(found)
+
+    by_name = defaultdict(list)
+    for label in labels:
+        by_name[label[1]].append(label)
+        summary[label[0]]['labels'] += 1
+
+    for name in sorted(lef['pins']):
+        pin_boxes = []
+        for layer, *corners in lef['pins'][name]['rects']:
+            summary[layer]['pins'].add(name)
+            summary[layer]['rects'] += 1
+            if layer not in GDS_PIN_LAYERS:
+                faults.append(f'{name}: LEF layer {layer} has no GDS pin layer')
+                continue
+            box = tuple(int(round(value / dbu)) for value in corners)
+            pin_boxes.append((layer, box))
+            if unmatched[layer].get(box, 0) > 0:
+                unmatched[layer][box] -= 1
+                summary[layer]['equal'] += 1
+            else:
+                faults.append(f'{name}: LEF {layer} rectangle {" ".join(f"{value:.3f}" for value in corners)} '
+                              f'has no equal GDS pin shape')
+        own = by_name.get(name, [])
+        if not own:
+            faults.append(f'{name}: no GDS label')
+        for layer, _, x, y in own:
+            if any(found == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3] for found, box in pin_boxes):
+                summary[layer]['inside'] += 1
+            else:
+                faults.append(f'{name}: GDS label on {layer} at {x * dbu:.3f} {y * dbu:.3f} '
+                              f'lies outside its LEF rectangles')
+
+    for layer, left in unmatched.items():
+        for box, count in sorted(left.items()):
+            if count > 0:
+                faults.append(f'GDS {layer} pin shape {" ".join(f"{value * dbu:.3f}" for value in box)} '
+                              f'is in no LEF pin')
+    for name in sorted(set(by_name) - set(lef['pins'])):
+        for layer, _, x, y in by_name[name]:
+            faults.append(f'GDS label {name} on {layer} at {x * dbu:.3f} {y * dbu:.3f} is missing from the LEF')
+    return summary, faults
+
+
+def plant_pin(lef_path, name, move, copy_path):
+    """A copy of the LEF with the first rectangle of one pin moved."""
+    with open_file(lef_path) as lef:
+        lines = lef.readlines()
+    in_pin = False
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ['PIN', name]:
+            in_pin = True
+        elif in_pin and words[:2] == ['END', name]:
+            raise RecordError(f'{lef_path}: pin {name} has no rectangle to move')
+        elif in_pin and words and words[0] == 'RECT':
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[number] = f'{indent}RECT  {x1 + move:.3f} {y1:.3f} {x2 + move:.3f} {y2:.3f} ;\n'
+            break
+    else:
+        raise RecordError(f'{lef_path}: no rectangle of pin {name} to move')
+    with open(copy_path, 'w') as copy:
+        copy.writelines(lines)
+
+
+# ============================================================================
 # Constraints
 # ============================================================================
 
@@ -231,11 +390,11 @@ def read_view_sdc(path):
                     if not match:
                         unparsed(path, number, line)
                     periods[match.group(1)] = float(match.group(2))
-                elif line.startswith('set_clock_uncertainty -setup'):
-                    match = re.match(r'set_clock_uncertainty -setup (\S+) (\S+)\s*$', line)
+                elif line.startswith(('set_clock_uncertainty -setup', 'set_clock_uncertainty -hold')):
+                    match = re.match(r'set_clock_uncertainty -(setup|hold) (\S+) (\S+)\s*$', line)
                     if not match:
                         unparsed(path, number, line)
-                    uncertainty[match.group(2)] = float(match.group(1))
+                    uncertainty[(match.group(1), match.group(3))] = float(match.group(2))
                 elif line.startswith(('set_input_delay', 'set_output_delay')):
                     match = re.search(r'-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$', line)
                     if not match:
@@ -280,22 +439,25 @@ def read_session(path):
 
 
 def read_model(path):
+    """Port times of a model session, by side, kind and port, and its corner."""
     times = {}
     with open_file(path) as report:
         lines = list(enumerate(report, 1))
     if not lines or not lines[0][1].startswith('model '):
         raise RecordError(f'{path}: not a model timing report')
+    corner = lines[0][1].split()[1]
     try:
         for number, line in lines[1:]:
             words = line.split()
-            if words[0] != 'model' or len(words) != 6:
+            if words[0] != 'model' or len(words) != 6 or words[1] not in ('max', 'min'):
                 unparsed(path, number, line)
-            times[(words[2], words[3])] = float(words[5])
+            times[(words[1], words[2], words[3])] = float(words[5])
     except (ValueError, IndexError, TypeError):
         unparsed(path, number, line)
-    if not times:
-        raise RecordError(f'{path}: no port times')
-    return times
+    for side in ('max', 'min'):
+        if not any(key[0] == side for key in times):
+            raise RecordError(f'{path}: no {side} port times')
+    return corner, times
 
 
 def read_signoff(path):
@@ -327,6 +489,57 @@ def read_signoff(path):
 
 
 # ============================================================================
+# Liberty
+# ============================================================================
+
+def closing_brace(text, start):
+    depth = 0
+    for index in range(text.index('{', start), len(text)):
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if depth == 0:
+                return index
+    raise RecordError('unbalanced braces in the Liberty model')
+
+
+def shift_hold(lib_path, port, shift, copy_path):
+    """A copy of the model with every hold constraint of one input moved by
+    shift ns."""
+    with open_file(lib_path) as lib:
+        text = lib.read()
+    start = text.find(f'pin("{port}")')
+    if start < 0:
+        raise RecordError(f'{lib_path}: no pin {port}')
+    end = closing_brace(text, start)
+    number = r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?'
+
+    def moved(values):
+        return 'values(' + re.sub(number, lambda found: f'{float(found.group()) + shift:.5f}', values.group(1)) + ')'
+
+    pieces = []
+    position = start
+    shifted = 0
+    while True:
+        timing = text.find('timing()', position, end)
+        if timing < 0:
+            break
+        timing_end = closing_brace(text, timing)
+        group = text[timing:timing_end]
+        if re.search(r'timing_type\s*:\s*hold_(rising|falling)\s*;', group):
+            group = re.sub(r'values\(([^)]*)\)', moved, group)
+            shifted += 1
+        pieces.append(text[position:timing] + group)
+        position = timing_end
+    if shifted == 0:
+        raise RecordError(f'{lib_path}: pin {port} has no hold arc')
+    with open(copy_path, 'w') as copy:
+        copy.write(text[:start] + ''.join(pieces) + text[position:])
+    print(f'view_record.py: hold arcs of {port} moved by {shift:+.3f} ns in {shifted} timing groups of {copy_path}')
+
+
+# ============================================================================
 # Record
 # ============================================================================
 
@@ -336,27 +549,83 @@ CORNER_NAMES = {'ss': 'ss_100C_1v60', 'ff': 'ff_n40C_1v95'}
 # The largest seen was 7 ps, and a model without the chip level's derate
 # was 0.25 ns off.
 ARC_TOLERANCE_NS = 0.020
+# Hold and minimum clock-to-output arcs are held to the same bound. On the
+# 1.0 views they came within 4 ps, and without the chip level's derate the
+# minimum clock-to-output arcs were 72 to 316 ps off. The hold arcs already
+# hold the block's derate and moved 2 ps.
+MIN_ARC_TOLERANCE_NS = ARC_TOLERANCE_NS
 MODES = ['func', 'shift']
 ARC_GROUPS = [
-    ('lane_a0 data setup', 'input',  r'lane_a0_data\['),
-    ('lane_a1 data setup', 'input',  r'lane_a1_data\['),
-    ('lane_b0 data setup', 'input',  r'lane_b0_data\['),
-    ('lane_b1 data setup', 'input',  r'lane_b1_data\['),
-    ('pix0 clock to out',  'output', r'pix0_'),
-    ('pix1 clock to out',  'output', r'pix1_'),
-    ('freq clock to out',  'output', r'freq_'),
-    ('APB in setup',       'input',  r'apb_(paddr|psel|penable|pwrite|pwdata)'),
-    ('APB out clock to out', 'output', r'apb_(prdata|pready|pslverr)'),
+    ('lane_a0 data', 'input',  r'lane_a0_data\['),
+    ('lane_a1 data', 'input',  r'lane_a1_data\['),
+    ('lane_b0 data', 'input',  r'lane_b0_data\['),
+    ('lane_b1 data', 'input',  r'lane_b1_data\['),
+    ('pix0',         'output', r'pix0_'),
+    ('pix1',         'output', r'pix1_'),
+    ('freq',         'output', r'freq_'),
+    ('APB in',       'input',  r'apb_(paddr|psel|penable|pwrite|pwdata)'),
+    ('APB out',      'output', r'apb_(prdata|pready|pslverr)'),
 ]
+ARC_NAMES = {
+    ('max', 'input'):  'setup',
+    ('max', 'output'): 'clock to out',
+    ('min', 'input'):  'hold',
+    ('min', 'output'): 'min clock to out',
+}
 
 
-def flat_time(kind, path, period, uncertainty):
+def flat_time(side, kind, path, period, uncertainty):
     """The port path as an arc from the clock port: arrival for an output;
     for an input, the time the data must reach the port ahead of the capturing
-    edge, without the clock uncertainty."""
+    edge (max) or stay after it (min), without the clock uncertainty."""
     if kind == 'output':
         return path['arrival']
+    if side == 'min':
+        return path['required'] - (path['arrival'] - path['port_arrival']) - uncertainty
     return (path['arrival'] - path['port_arrival']) + (period - path['required']) - uncertainty
+
+
+def compare_arcs(side, corner, model, flat_ports, signoff_ports, periods, uncertainty, port_clock):
+    """One row a port group, with its worst port, and a fault for every port
+    whose model arc is further than the bound from its flat time."""
+    rows = []
+    faults = []
+    check = 'setup' if side == 'max' else 'hold'
+    tolerance = ARC_TOLERANCE_NS if side == 'max' else MIN_ARC_TOLERANCE_NS
+    for group, kind, pattern in ARC_GROUPS:
+        label = f'{group} {ARC_NAMES[(side, kind)]}'
+        members = [port for (found_side, found_kind, port) in flat_ports
+                   if found_side == side and found_kind == kind and re.match(pattern, port)]
+        if not members:
+            raise RecordError(f'no {side} {kind} paths for {label} at {corner}')
+        differences = []
+        for port in members:
+            if (side, kind, port) not in model:
+                raise RecordError(f'the {corner} model times no {side} {kind} {port}')
+            clock = port_clock[port]
+            flat = flat_time(side, kind, flat_ports[(side, kind, port)], periods[clock],
+                             uncertainty.get((check, clock), 0.0))
+            differences.append((flat, port, model[(side, kind, port)]))
+        # The worst port needs the most time at the port, but the earliest
+        # output at min.
+        if side == 'min' and kind == 'output':
+            flat, port, model_time = min(differences)
+        else:
+            flat, port, model_time = max(differences)
+        spread = max(abs(a - m) for a, _, m in differences)
+        for found, name, modelled in differences:
+            if abs(modelled - found) > tolerance:
+                if side == 'max':
+                    faults.append(f'{corner} {name}: model {modelled:.3f} ns against flat {found:.3f} ns')
+                else:
+                    faults.append(f'{corner} {name} {ARC_NAMES[(side, kind)]}: model {modelled:.3f} ns '
+                                  f'against flat {found:.3f} ns, more than {tolerance * 1000:.0f} ps apart')
+        path = flat_ports[(side, kind, port)]
+        signoff_slack = signoff_ports.get((side, port))
+        rows.append([corner, label, port, f'{model_time:.3f}', f'{flat:.3f}', f'{model_time - flat:+.3f}',
+                     f'{spread:.3f}', f'{path["slack"]:.3f}',
+                     '-' if signoff_slack is None else f'{signoff_slack:.3f}'])
+    return rows, faults
 
 
 def table(header, rows):
@@ -371,18 +640,40 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description='Compare the hand-off views with the layout and sign-off.')
-    parser.add_argument('--views', required=True)
-    parser.add_argument('--def', dest='def_file', required=True)
-    parser.add_argument('--signoff', required=True)
-    parser.add_argument('--runs', required=True)
-    parser.add_argument('--out', required=True)
+    parser.add_argument('--views')
+    parser.add_argument('--def', dest='def_file')
+    parser.add_argument('--signoff')
+    parser.add_argument('--runs')
+    parser.add_argument('--out')
+    parser.add_argument('--model', action='append', default=[], metavar='FILE',
+                        help='model times of one corner, in place of the run folder\'s')
+    parser.add_argument('--plant-pin', metavar='PIN', help='move one rectangle of PIN in a copy of the LEF')
+    parser.add_argument('--plant-move', type=float, default=PLANT_MOVE_UM, metavar='UM',
+                        help=f'distance of the planted move, {PLANT_MOVE_UM} um unless given')
+    parser.add_argument('--plant-label', metavar='PIN', help='rename the GDS labels of PIN')
+    parser.add_argument('--shift-hold', nargs=4, metavar=('PORT', 'NS', 'LIB', 'COPY'),
+                        help='write a copy of LIB with the hold arcs of PORT moved by NS, and stop')
     args = parser.parse_args()
+
+    if args.shift_hold:
+        port, shift, lib_path, copy_path = args.shift_hold
+        shift_hold(lib_path, port, float(shift), copy_path)
+        return 0
+    for name in ('views', 'def_file', 'signoff', 'runs', 'out'):
+        if getattr(args, name) is None:
+            parser.error(f'--{name.replace("_file", "")} is needed')
 
     out = []
     faults = []
 
     # LEF against DEF
-    lef = read_lef(os.path.join(args.views, 'perak_dprx.lef'))
+    lef_path = os.path.join(args.views, 'perak_dprx.lef')
+    if args.plant_pin:
+        planted = os.path.join(os.path.dirname(os.path.abspath(args.out)), 'perak_dprx_planted.lef')
+        plant_pin(lef_path, args.plant_pin, args.plant_move, planted)
+        lef_path = planted
+        out.append(f'Planted: {args.plant_pin} moved east by {args.plant_move * 1000:.0f} nm in {planted}.')
+    lef = read_lef(lef_path)
     die, def_pins = read_def_pins(args.def_file)
     groups, pin_faults = compare_pins(lef, die, def_pins)
     faults += pin_faults
@@ -399,38 +690,56 @@ def main():
                f'{len(pin_faults)} differences. Obstructed: {" ".join(sorted(lef["obstructions"]))}.')
     out.append(table(['Group', 'Pins', 'Edge', 'Layer', 'Span along edge'], rows))
 
+    # LEF against GDS
+    dbu, boxes, labels, odd = read_gds_pins(os.path.join(args.views, 'perak_dprx.gds'), lef['name'])
+    if args.plant_label:
+        renamed = [label for label in labels if label[1] == args.plant_label]
+        if not renamed:
+            raise RecordError(f'no GDS label {args.plant_label} to rename')
+        labels = [(layer, f'{text}_planted' if text == args.plant_label else text, x, y)
+                  for layer, text, x, y in labels]
+        out.append(f'Planted: the GDS labels of {args.plant_label} renamed {args.plant_label}_planted, '
+                   f'{len(renamed)} in all.')
+    summary, gds_faults = compare_gds_pins(lef, dbu, boxes, labels, odd)
+    faults += gds_faults
+    rows = []
+    for layer in GDS_PIN_LAYERS:
+        counts = summary.get(layer)
+        if counts and (counts['rects'] or counts['shapes'] or counts['labels']):
+            rows.append([layer, len(counts['pins']), counts['rects'], counts['shapes'], counts['equal'],
+                         counts['labels'], counts['inside']])
+    out.append(f'GDS pins: {len(lef["pins"])} LEF pins with {sum(row[2] for row in rows)} rectangles against '
+               f'{sum(row[3] for row in rows)} pin shapes and {len(labels)} labels of the GDS top cell, '
+               f'{len(gds_faults)} differences.')
+    out.append(table(['Layer', 'LEF pins', 'LEF rectangles', 'GDS pin shapes', 'Equal', 'GDS labels',
+                      'Inside their pin'], rows))
+
     # Liberty arcs against flat timing
     periods, uncertainty, port_clock = read_view_sdc(os.path.join(args.views, 'perak_dprx_func.sdc'))
-    rows = []
+    models = {}
     for corner in ['ss', 'ff']:
-        model = read_model(os.path.join(args.runs, f'model_{corner}.txt'))
+        models[corner] = read_model(os.path.join(args.runs, f'model_{corner}.txt'))[1]
+    for path in args.model:
+        corner, times = read_model(path)
+        if corner not in models:
+            raise RecordError(f'{path}: no model corner {corner}')
+        models[corner] = times
+    arc_rows = {'max': [], 'min': []}
+    for corner in ['ss', 'ff']:
         _, flat_ports = read_session(os.path.join(args.runs, f'flat_func_{corner}.txt'))
         _, signoff_ports = read_signoff(os.path.join(args.signoff, 'timing', 'func', CORNER_NAMES[corner], 'sta.tsv'))
-        for label, kind, pattern in ARC_GROUPS:
-            members = [port for (side, found_kind, port) in flat_ports
-                       if side == 'max' and found_kind == kind and re.match(pattern, port)]
-            if not members:
-                raise RecordError(f'no {kind} paths for {label} at {corner}')
-            differences = []
-            for port in members:
-                if (kind, port) not in model:
-                    raise RecordError(f'the {corner} model times no {kind} {port}')
-                clock = port_clock[port]
-                flat = flat_time(kind, flat_ports[('max', kind, port)], periods[clock], uncertainty.get(clock, 0.0))
-                differences.append((flat, port, model[(kind, port)]))
-            flat, port, model_time = max(differences)
-            spread = max(abs(a - m) for a, _, m in differences)
-            for found, name, modelled in differences:
-                if abs(modelled - found) > ARC_TOLERANCE_NS:
-                    faults.append(f'{corner} {name}: model {modelled:.3f} ns against flat {found:.3f} ns')
-            path = flat_ports[('max', kind, port)]
-            signoff_slack = signoff_ports.get(('max', port))
-            rows.append([corner, label, port, f'{model_time:.3f}', f'{flat:.3f}', f'{model_time - flat:+.3f}',
-                         f'{spread:.3f}', f'{path["slack"]:.3f}',
-                         '-' if signoff_slack is None else f'{signoff_slack:.3f}'])
+        for side in ['max', 'min']:
+            rows, arc_faults = compare_arcs(side, corner, models[corner], flat_ports, signoff_ports,
+                                            periods, uncertainty, port_clock)
+            arc_rows[side] += rows
+            faults += arc_faults
+    header = ['Corner', 'Arc', 'Port', 'Liberty', 'Flat', 'Difference', 'Largest in group',
+              'Flat slack', 'Sign-off slack']
     out.append('Liberty arcs (ns) against flat timing of the views; the port shown is the worst of its group.')
-    out.append(table(['Corner', 'Arc', 'Port', 'Liberty', 'Flat', 'Difference', 'Largest in group',
-                      'Flat slack', 'Sign-off slack'], rows))
+    out.append(table(header, arc_rows['max']))
+    out.append(f'Liberty hold and minimum clock-to-output arcs (ns) against flat timing of the views, '
+               f'within {MIN_ARC_TOLERANCE_NS * 1000:.0f} ps; the port shown is the worst of its group.')
+    out.append(table(header, arc_rows['min']))
 
     # Worst slack by mode and corner
     rows = []
