@@ -20,7 +20,7 @@ ECO1_NETLIST     = $(ECO1_SYNTH)/$(TOP).v
 ECO1_CHANGED = u_apb_regs.prdata* u_apb_regs.pslverr*
 
 .PHONY: eco1_sources eco1_synth eco1_early eco1_bench eco1_final eco1_checks eco1_clock_report eco1_eq \
-        eco1_floorplan_check eco1_signoff eco1_except
+        eco1_floorplan_check eco1_signoff eco1_except eco1_views eco1_view_record
 
 # ============================================================================
 # Patched RTL and testbench
@@ -186,3 +186,18 @@ eco1_signoff: eco1_final
 eco1_except: $(ECO1_LAYOUT)/eco1_clock.odb flow/eco1_except.py
 	python3 flow/eco1_except.py --cells $(ECO1_LAYOUT)/eco1_cells.rpt \
 	    --clock-cells $(ECO1_LAYOUT)/eco1_clock_cells.rpt --out signoff/$(TOP)_eco1_except.toml
+
+# ============================================================================
+# Hand-off views of the ECO level
+# ============================================================================
+
+# The view rules of release 1.0, on the ECO layout and its sign-off run. The
+# ECO's built files are marked old, so that the views never rebuild a stage.
+ECO1_VIEW_ARGS = LAYOUT_DIR=$(ECO1_LAYOUT) VIEW_SIGNOFF=$(ECO1_SIGNOFF) \
+    $(addprefix -o $(ECO1_LAYOUT)/,final.odb final.def final.v final.gds final_ss.spef final_ff.spef)
+
+eco1_views: eco1_final
+	$(MAKE) views $(ECO1_VIEW_ARGS)
+
+eco1_view_record: eco1_views
+	$(MAKE) view_record $(ECO1_VIEW_ARGS)

@@ -30,8 +30,17 @@ set new_cells   {}
 set connections {}
 set tree_pins   {}
 
+# The database keeps the brackets of an escaped name escaped, as the
+# netlist reader left them, so that the netlist writer tells them from bus
+# bits. Names from the patch are given the same form.
+proc db_name {name} {
+    if {[string first "\\\[" $name] >= 0} { return $name }
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+
 proc new_net {name} {
     global block
+    set name [db_name $name]
     if {[$block findNet $name] ne "NULL"} {
         stage_failed "patch net $name already exists in the start database"
     }
@@ -40,7 +49,8 @@ proc new_net {name} {
 
 proc new_cell {name master_name} {
     global block db new_cells
-    if {[$block findInst $name] ne "NULL"} {
+    set name [db_name $name]
+    if {[$block findInst [db_name $name]] ne "NULL"} {
         stage_failed "patch cell $name already exists in the start database"
     }
     set master [$db findMaster $master_name]
@@ -79,7 +89,7 @@ proc eco_tree {name pin peers} {
 }
 
 proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [[ord::get_db_block] findInst [db_name $name]]
     if {$inst eq "NULL"} { stage_failed "patch names a cell $name that does not exist" }
     return $inst
 }
@@ -108,7 +118,7 @@ proc source_net {source} {
             set net [$iterm getNet]
         }
         net {
-            set net [$block findNet $name]
+            set net [$block findNet [db_name $name]]
         }
         default {
             stage_failed "unknown source $source"
@@ -189,7 +199,7 @@ lappend candidates {*}$new_cells
 while {[llength $candidates] > 0} {
     set next {}
     foreach name [lsort -unique $candidates] {
-        set inst [$block findInst $name]
+        set inst [$block findInst [db_name $name]]
         if {$inst eq "NULL" || ![sweepable $inst]} { continue }
         set inputs {}
         foreach iterm [$inst getITerms] {
@@ -218,7 +228,7 @@ while {[llength $candidates] > 0} {
 set kept {}
 set swept_new 0
 foreach name $new_cells {
-    if {[$block findInst $name] eq "NULL"} {
+    if {[$block findInst [db_name $name]] eq "NULL"} {
         incr swept_new
     } else {
         lappend kept $name
@@ -245,7 +255,7 @@ set sum_x 0.0
 set sum_y 0.0
 set anchors 0
 foreach name $new_cells {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     set links {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -299,7 +309,7 @@ for {set round 0} {$round < $eco_place_rounds} {incr round} {
 
 set core [$block getCoreArea]
 foreach name $new_cells {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     lassign [dict get $position $name] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -315,7 +325,7 @@ foreach name $new_cells {
 # corner so densely that detailed routing left 1,763 violations there, with
 # more nets than tracks over the new flops.
 foreach name [dict keys $start_cells] {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 connect_supplies
@@ -324,13 +334,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_initial_place -density $eco_place_density -random_seed $place_seed
 detailed_placement
 foreach name [dict keys $start_cells] {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst ne "NULL"} { $inst setPlacementStatus [lindex [dict get $start_cells $name] 0] }
 }
 
 set moved 0
 foreach name [dict keys $start_cells] {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst ne "NULL" && [$inst getLocation] ne [lrange [dict get $start_cells $name] 1 2]} { incr moved }
 }
 if {$moved > 0} { stage_failed "$moved start cells moved in legalization" }
@@ -338,7 +348,7 @@ if {$moved > 0} { stage_failed "$moved start cells moved in legalization" }
 set displacement 0.0
 set worst_displacement 0.0
 foreach name $new_cells {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     lassign [dict get $position $name] x y
     lassign [cell_center $inst] placed_x placed_y
     set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu}]
@@ -425,7 +435,7 @@ proc nearest_peer {inst pin peers} {
     set best "NULL"
     set best_distance 1e30
     foreach name $peers {
-        set peer [$block findInst $name]
+        set peer [$block findInst [db_name $name]]
         if {$peer eq "NULL" || [[$peer findITerm $pin] getNet] eq "NULL"} { continue }
         set d [distance $inst $peer]
         if {$d < $best_distance} {
@@ -466,7 +476,7 @@ proc nearest_chain_flop {inst domain} {
     set best_distance 1e30
     foreach name $domain_flops($domain) {
         if {$chain_length($chain_of($name)) >= $scan_chain_limit || [is_synchronizer $name]} { continue }
-        set flop [$block findInst $name]
+        set flop [$block findInst [db_name $name]]
         set d [distance $inst $flop]
         if {$d < $best_distance} {
             set best $flop
@@ -530,9 +540,9 @@ proc pin_peers {pin key} {
 }
 
 foreach {name pin peers} $tree_pins {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {$inst eq "NULL"} { continue }
-    set first [$block findInst [lindex $peers 0]]
+    set first [$block findInst [db_name [lindex $peers 0]]]
     if {$first eq "NULL" || [[$first findITerm $pin] getNet] eq "NULL"} {
         stage_failed "peer [lindex $peers 0] of $name has no net on $pin"
     }
@@ -565,14 +575,14 @@ foreach {name pin peers} $tree_pins {
 set worst_clock 0.0
 foreach {name pin peers} $tree_pins {
     if {$pin ne "CLK"} { continue }
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     set driver [net_driver [[$inst findITerm CLK] getNet]]
     set worst_clock [expr {max($worst_clock, [distance $inst [$driver getInst]] / $dbu)}]
 }
 puts [format "eco: new flops lie at most %.1f um from the driver of their clock leaf" $worst_clock]
 
 foreach name $new_cells {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     if {[$inst findITerm SCD] ne "NULL" && ![info exists chain_of($name)]} {
         stage_failed "new flop $name has no clock peer and joined no chain"
     }
@@ -616,7 +626,7 @@ foreach net_name $released_nets {
     if {[$block findNet $net_name] ne "NULL"} { dict set touched $net_name 1 }
 }
 foreach name $new_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
+    foreach iterm [[$block findInst [db_name $name]] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
     }
