@@ -94,17 +94,20 @@ mutant_proofs:
 # Sign-off
 # ============================================================================
 
-# Every level from synthesis to GDS, then the whole run and the project's own
-# checks. It takes about an hour and stays outside CI. Each part runs even when an
-# earlier one fails, so that one run lists every miss. SIGNOFF_ARGS passes
-# options to the run, such as --record.
+# Both levels from synthesis to GDS (release 1.0, then the ECO of release 1.1
+# on its routed database), then each level's whole run and the project's own
+# checks on its layout. It takes about three hours and stays outside CI. Each
+# part runs even when an earlier one fails, so that one run lists every miss.
+# SIGNOFF_ARGS passes options to the runs, such as --record.
 SIGNOFF_ARGS =
 
-signoff: synth $(LAYOUT_FINAL)
+signoff: synth $(LAYOUT_FINAL) eco1_final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1_checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTHESIS_DIR) $(EQUIVALENCE_DIR) $(BUILD)/layout $(BUILD)/sim $(BUILD)/signoff
+	rm -rf $(SYNTHESIS_DIR) $(EQUIVALENCE_DIR) $(BUILD)/layout $(BUILD)/sim $(BUILD)/signoff $(BUILD)/eco1

@@ -121,11 +121,16 @@ eco1_eq: EQUIVALENCE_DIR = $(ECO1_DIR)/equiv
 eco1_eq: $(ECO1_LAYOUT)/final.v $(ECO1_NETLIST)
 	$(EQUIVALENCE)
 
+# The ECO's built files are marked old for the release 1.0 rules that the
+# checks and views share, so that these never rebuild a layout stage in the
+# ECO folder.
+ECO1_OLD = $(addprefix -o $(ECO1_LAYOUT)/,final.odb final.def final.v final.gds final_ss.spef final_ff.spef)
+
 # The project's checks, with the ECO's layout, chains, parasitics and RTL
 eco1_checks:
 	status=0; \
 	for check in gray_bus_check four_state scan_shift; do \
-	    $(MAKE) $$check LAYOUT_DIR=$(ECO1_LAYOUT) CHECKS_DIR=$(ECO1_CHECKS) \
+	    $(MAKE) $$check $(ECO1_OLD) LAYOUT_DIR=$(ECO1_LAYOUT) CHECKS_DIR=$(ECO1_CHECKS) \
 	        GRAY_BUS_SPEF_DIR=$(ECO1_SIGNOFF)/parasitics FOUR_STATE_DESIGN=$(ECO1_DESIGN) \
 	        RTL_FILES="$(ECO1_RTL_FILES)" || status=1; \
 	done; \
@@ -193,8 +198,7 @@ eco1_except: $(ECO1_LAYOUT)/eco1_clock.odb flow/eco1_except.py
 
 # The view rules of release 1.0, on the ECO layout and its sign-off run. The
 # ECO's built files are marked old, so that the views never rebuild a stage.
-ECO1_VIEW_ARGS = LAYOUT_DIR=$(ECO1_LAYOUT) VIEW_SIGNOFF=$(ECO1_SIGNOFF) \
-    $(addprefix -o $(ECO1_LAYOUT)/,final.odb final.def final.v final.gds final_ss.spef final_ff.spef)
+ECO1_VIEW_ARGS = LAYOUT_DIR=$(ECO1_LAYOUT) VIEW_SIGNOFF=$(ECO1_SIGNOFF) $(ECO1_OLD)
 
 eco1_views: eco1_final
 	$(MAKE) views $(ECO1_VIEW_ARGS)

@@ -583,7 +583,7 @@ puts [format "eco: new flops lie at most %.1f um from the driver of their clock 
 
 foreach name $new_cells {
     set inst [$block findInst [db_name $name]]
-    if {[$inst findITerm SCD] ne "NULL" && ![info exists chain_of($name)]} {
+    if {[$inst findITerm SCD] ne "NULL" && ![info exists chain_of([plain_name $inst])]} {
         stage_failed "new flop $name has no clock peer and joined no chain"
     }
 }

@@ -120,6 +120,34 @@ start = "build/layout/final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ============================================================================
+# ECO targets
+# ============================================================================
+
+# Derived in the ECO plan (runs/eco1.rst, Section 2.6). The patch adds 926
+# cells and the clock stage one. Repair and antenna cells are allowed one
+# for every five of the 1,982 nets that the stages touch, and the router's
+# moves of neighbouring nets half as many again as those nets.
+[[goal]]
+figure = "cells_added"
+max    = 1323
+
+[[goal]]
+figure = "cells_removed"
+max    = 480
+
+[[goal]]
+figure = "cells_resized"
+max    = 2
+
+[[goal]]
+figure = "cells_moved"
+max    = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2973
+
+# ============================================================================
 # Faults
 # ============================================================================
 
