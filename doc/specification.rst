@@ -1033,7 +1033,9 @@ reset_core          core_rst_n alone in mid-traffic, an access in the first
                     in the reset and as zero after it
 reset_lane          each lane reset alone in mid-traffic, with every symbol
                     error count kept, the lane's own register read first
-                    after the release
+                    after the release. Marks on the other lane of the path
+                    while the lane is in reset count exactly, and that lane's
+                    buffer does not overflow (Section 4.2).
 reset_apb           presetn alone after an odd and an even number of
                     commits, with the symbol error counts kept and each of
                     their registers read in the first cycle after a release
@@ -1055,7 +1057,11 @@ symbol_errors       code errors on each lane alone, up to all eight symbols
                     and the next word and those while unlocked do not.
                     Every lane is filled to 0xFFFA and held at 0xFFFF by 40
                     more marks with no write dropped, and CLEAR_COUNTERS
-                    clears the counts. The pixel ports are not checked.
+                    clears the counts. A second clear is committed while
+                    every lane carries marks from its setup phase on, and
+                    each count must then lie between the marks sent after
+                    BUSY read 0 and those sent from the setup phase
+                    (Section 4.3). The pixel ports are not checked.
 apb_regs            every register and the ID of release 1.1 (0x50440101),
                     a slot-table switch at ACT to tables of
                     13 slots a stream (the thirteenth ignored), and then test

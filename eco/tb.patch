@@ -1,6 +1,6 @@
 diff -ruN a/tb/tb_apb_pkg.sv b/tb/tb_apb_pkg.sv
---- a/tb/tb_apb_pkg.sv	2026-12-23 06:14:24.905150361 +0000
-+++ b/tb/tb_apb_pkg.sv	2026-12-23 07:04:10.639275398 +0000
+--- a/tb/tb_apb_pkg.sv	2026-12-23 08:13:12.879039639 +0000
++++ b/tb/tb_apb_pkg.sv	2026-12-23 07:50:43.311984338 +0000
 @@ -23,10 +23,12 @@
    localparam logic [11:0] REG_UNDERFLOW      = 12'h02C;
    localparam logic [11:0] REG_RS_CORRECTED   = 12'h030;
@@ -16,8 +16,8 @@ diff -ruN a/tb/tb_apb_pkg.sv b/tb/tb_apb_pkg.sv
    localparam logic [31:0] SLOT_DEFAULT [4]   = '{32'hAA555554, 32'h00002AAA, 32'h0, 32'h0};
  
 diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
---- a/tb/tb_perak_dprx.sv	2026-12-23 06:14:24.905288600 +0000
-+++ b/tb/tb_perak_dprx.sv	2026-12-23 07:16:22.683139650 +0000
+--- a/tb/tb_perak_dprx.sv	2026-12-23 08:13:12.879628443 +0000
++++ b/tb/tb_perak_dprx.sv	2026-12-23 08:11:12.946418392 +0000
 @@ -473,6 +473,67 @@
    endtask
  
@@ -177,7 +177,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      logic [31:0] value;
      bit          error;
      real         started;
-@@ -580,20 +653,25 @@
+@@ -580,33 +653,70 @@
  
      // An access set up in the first cycle after the release
      started = $realtime;
@@ -204,10 +204,35 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 +    bit          errors [$];
 +    real         ends [$];
 +    int          path = lane / 2;
++    int          partner = lane ^ 1;
++    int          marks [4] = '{0, 0, 0, 0};
++    int          low [2] = '{0, 0};
++    int          high [2] = '{32'hFFFF, 32'hFFFF};
++    real         asserted;
      source[lane / 2].mark_broken(core_tick - 2 * H_TOTAL);
      source[lane / 2].receiver_reset = 1;
      #(3.7);
-@@ -604,9 +682,20 @@
+     lane_rst_n[lane] = 0;
+-    #(length_ns - 100.0 * pclk_period);
++    asserted = $realtime;
++
++    // Marks on the other lane of the path, whose buffer is read freely
++    // while this one is out of lock
++    #(200.0);
++    marks[partner] = 11 + 2 * lane;
++    plan_spare_errors(marks);
++    wait_errors_sent();
++    #(length_ns - 100.0 * pclk_period - ($realtime - asserted));
+     apb.settle();
++    low[partner % 2]  = symbol_expected[partner];
++    high[partner % 2] = symbol_expected[partner];
++    apb.expect_counter(path == 0 ? REG_SYMBOL_ERROR_A : REG_SYMBOL_ERROR_B, low[0], high[0],
++                       low[1], high[1],
++                       $sformatf("%s, %s read while %s is in reset, SYMBOL_ERROR_%s", what,
++                                 lane_name(partner), lane_name(lane), path == 0 ? "A" : "B"));
++    apb.expect_read(REG_FLAGS, 32'h0, 32'(1) << partner,
++                    $sformatf("%s, FLAGS, no overflow of %s", what, lane_name(partner)));
+     apb.read(REG_STATUS, value, error);
      if (error || (value & locked(lane)) != 0)
        fail($sformatf("%s: STATUS %08h (PSLVERR %b) while lane %0d is in reset", what, value,
                       error, lane));
@@ -230,7 +255,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
    endtask
  
    // ==========================================================================
-@@ -844,6 +933,7 @@
+@@ -844,6 +954,7 @@
          start_index = V_TOTAL - 11;
        end
        "core_clock_late": display_planned = 0;
@@ -238,7 +263,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        "apb_regs": begin
          start_index = V_TOTAL - 9;
          shown_lines = 10;
-@@ -1255,6 +1345,12 @@
+@@ -1255,6 +1366,12 @@
      plan_both_fail(1, 3);
      start_sources();
  
@@ -251,7 +276,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      // Even count: two commits, then PRIMARY = B written but not committed
      wait_line(start_index + 1);
      apb.commit(32'h7, 0, "reset_core commit 1");
-@@ -1276,6 +1372,7 @@
+@@ -1276,6 +1393,7 @@
      wait_end_of_display();
      apb.settle();
      apb.expect_read(REG_FLAGS, 32'h0, '1, "reset_core FLAGS");
@@ -259,7 +284,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      expect_line_counters();
      if (check[0].lines_from[0] != 2 || check[1].lines_from[0] != 1)
        fail("reset_core: the failing copies shown were not path A's");
-@@ -1287,6 +1384,12 @@
+@@ -1287,6 +1405,12 @@
    task automatic run_reset_lane();
      start_sources();
  
@@ -272,7 +297,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      // Path B's lanes ahead of the vertical blank
      wait_line(start_index + 1);
      lane_reset_pulse(2, 3000.0, "reset_lane B0");
-@@ -1315,6 +1418,7 @@
+@@ -1315,6 +1439,7 @@
      wait_end_of_display();
      apb.settle();
      apb.expect_read(REG_FLAGS, 32'h0, '1, "reset_lane FLAGS, no overflow or underflow");
@@ -280,7 +305,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      expect_line_counters();
    endtask
  
-@@ -1327,6 +1431,12 @@
+@@ -1327,6 +1452,12 @@
      plan_both_fail(1, 3);
      start_sources();
  
@@ -293,7 +318,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      // Even count, ending with PRIMARY = B
      wait_line(start_index + 1);
      apb.commit(32'h6, 0, "reset_apb commit 1");
-@@ -1334,6 +1444,11 @@
+@@ -1334,6 +1465,11 @@
      wait_line(start_index + 2, 123);
      apb_reset_pulse("reset_apb after two commits");
  
@@ -305,7 +330,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      // Odd count, PRIMARY = B again
      wait_line(start_index + 3);
      apb.commit(32'h7, 0, "reset_apb commit 3");
-@@ -1348,6 +1463,7 @@
+@@ -1348,6 +1484,7 @@
      wait_end_of_display();
      apb.settle();
      apb.expect_read(REG_FLAGS, 32'h0, '1, "reset_apb FLAGS");
@@ -313,7 +338,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      expect_line_counters();
      if (check[0].lines_from[1] != 2 || check[1].lines_from[1] != 1)
        fail("reset_apb: the failing copies shown were not path B's");
-@@ -1478,6 +1594,22 @@
+@@ -1478,6 +1615,22 @@
      apb.expect_read(REG_FLAGS, 32'h0, 32'h0000000F, "core_clock_late, running release");
      apb.expect_status(locked(0) | locked(1), locked(0) | locked(1),
                        "core_clock_late, path A's lanes still locked");
@@ -336,7 +361,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
    endtask
  
    // ==========================================================================
-@@ -1495,10 +1627,11 @@
+@@ -1495,10 +1648,11 @@
      bit          errors [$];
      real         ends [$];
  
@@ -351,7 +376,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
      patterns  = '{32'hA5A5A5A4, 32'h5A5A5A58, 32'hFFFFFFFC, 32'h00000000};
  
      // Each stream owns thirteen slots, one above the limit: stream 0 slots
-@@ -1519,7 +1652,7 @@
+@@ -1519,7 +1673,7 @@
      apb.expect_read(REG_COMMIT, 32'h0, '1, "COMMIT reset value");
      apb.expect_read(REG_STATUS, 32'h0, '1, "STATUS reset value");
      apb.expect_read(REG_FLAGS, 32'h0, '1, "FLAGS reset value");
@@ -360,7 +385,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        apb.expect_read(12'h020 + 12'(4 * r), 32'h0, '1, "counter reset value");
      apb.expect_read(REG_FREQ_WORD, 32'h25555555, '1, "FREQ_WORD reset value");
      for (int t = 0; t < 4; t++)
-@@ -1597,6 +1730,99 @@
+@@ -1597,6 +1751,144 @@
    endtask
  
    // ==========================================================================
@@ -371,15 +396,24 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 +  // must not count, and raw word n + 2 carries marks that must. A saturating
 +  // run leaves a clean word after every three marked ones, because four
 +  // marked words in a row lose lock.
-+  localparam logic [7:0] LOCK_MARKS   [4] = '{8'h01, 8'h81, 8'h0F, 8'hFF};
-+  localparam logic [7:0] RELOCK_MARKS [4] = '{8'h80, 8'h03, 8'h70, 8'h01};
-+  localparam int         NEAR_FULL        = 32'hFFFA;
++  localparam logic [7:0] LOCK_MARKS   [4]   = '{8'h01, 8'h81, 8'h0F, 8'hFF};
++  localparam logic [7:0] RELOCK_MARKS [4]   = '{8'h80, 8'h03, 8'h70, 8'h01};
++  localparam int         NEAR_FULL          = 32'hFFFA;
++  localparam int         CLEAR_WINDOW_WORDS = 40;
++
++  function automatic int marks_sent_on(input int lane);
++    return source[lane / 2].marks_sent[lane % 2];
++  endfunction
 +
 +  task automatic run_symbol_errors();
 +    logic [7:0] masks [$];
 +    logic [7:0] window [2];
 +    int         marks;
 +    longint     line;
++    int         sent_at_setup [4];
++    int         sent_at_idle [4];
++    int         counted_min [4];
++    int         counted_max [4];
 +
 +    check[0].enabled = 0;
 +    check[1].enabled = 0;
@@ -452,6 +486,42 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 +    apb.expect_status(32'hF, 32'hF, "symbol_errors, every lane locked again");
 +    expect_symbol_errors("symbol_errors, lock window after the loss");
 +    apb.expect_read(REG_FLAGS, 32'h0, 32'hF, "symbol_errors FLAGS at the end");
++
++    // Marks on every lane from the setup phase of a commit with
++    // CLEAR_COUNTERS until well after BUSY reads 0. The earlier marks were
++    // read before the setup phase and must be cleared, those sent after BUSY
++    // read 0 must count, and those in between may count. No mark is sent
++    // just ahead of the setup phase, because its word could still be read
++    // after BUSY reads 0.
++    apb.expect_write(REG_CONTROL, CONTROL_DEFAULT, 0, "symbol_errors, clear window");
++    fork
++      apb.expect_write(REG_COMMIT, 32'h3, 0, "symbol_errors, clear window");
++      begin
++        wait (apb_bus.psel && apb_bus.pwrite && apb_bus.paddr == REG_COMMIT);
++        for (int lane = 0; lane < 4; lane++) begin
++          sent_at_setup[lane] = marks_sent_on(lane);
++          masks.delete();
++          for (int i = 0; i < CLEAR_WINDOW_WORDS; i++)
++            masks.push_back(i % 4 == 3 ? 8'h00 : 8'hFF >> ((i + lane) % 4));
++          source[lane / 2].plan_errors(lane % 2, masks);
++        end
++      end
++    join
++    apb.wait_not_busy("symbol_errors, clear window");
++    for (int lane = 0; lane < 4; lane++) sent_at_idle[lane] = marks_sent_on(lane);
++    wait_errors_sent();
++    apb.settle();
++    for (int lane = 0; lane < 4; lane++) begin
++      counted_min[lane] = marks_sent_on(lane) - sent_at_idle[lane];
++      counted_max[lane] = marks_sent_on(lane) - sent_at_setup[lane];
++    end
++    apb.expect_counter(REG_SYMBOL_ERROR_A, counted_min[0], counted_max[0], counted_min[1],
++                       counted_max[1], "symbol_errors, clear window, SYMBOL_ERROR_A");
++    apb.expect_counter(REG_SYMBOL_ERROR_B, counted_min[2], counted_max[2], counted_min[3],
++                       counted_max[3], "symbol_errors, clear window, SYMBOL_ERROR_B");
++    $display("symbol_errors: clear window counts A0 %0d to %0d, A1 %0d to %0d, B0 %0d to %0d, B1 %0d to %0d",
++             counted_min[0], counted_max[0], counted_min[1], counted_max[1], counted_min[2],
++             counted_max[2], counted_min[3], counted_max[3]);
 +    $display("symbol_errors: marks sent A0 %0d, A1 %0d, B0 %0d, B1 %0d", source[0].marks_sent[0],
 +             source[0].marks_sent[1], source[1].marks_sent[0], source[1].marks_sent[1]);
 +  endtask
@@ -460,7 +530,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
    // Test mode
    // ==========================================================================
    // With scan_mode set and scan_en clear, every domain runs from scan_clk at
-@@ -2250,7 +2476,7 @@
+@@ -2250,7 +2542,7 @@
        "packets":        scenarios = '{"rs_packets", "msa_mismatch"};
        "segment_limits": scenarios = '{"overflow", "reference_behind", "path_skew"};
        "resets":         scenarios = '{"reset_core", "reset_lane", "reset_apb", "core_clock_late"};
@@ -469,7 +539,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        "past_deadline":  scenarios = '{"skew_past_deadline", "skew_far_behind"};
        default:          scenarios.delete();
      endcase
-@@ -2271,6 +2497,7 @@
+@@ -2271,6 +2563,7 @@
        "reset_apb":        run_reset_apb();
        "core_clock_late":  run_core_clock_late();
        "apb_regs":         run_apb_regs();
@@ -477,7 +547,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        "bank_meet":        run_bank_meet();
        "drop_reuse":       run_drop_reuse();
        "overflow":         run_overflow();
-@@ -2329,6 +2556,7 @@
+@@ -2329,6 +2622,7 @@
      flags_expected = 32'h0;
      crc_fail_min   = '{'{0, 0}, '{0, 0}};
      crc_fail_max   = '{'{0, 0}, '{0, 0}};
@@ -486,8 +556,8 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
  
    // ==========================================================================
 diff -ruN a/tb/tb_source_pkg.sv b/tb/tb_source_pkg.sv
---- a/tb/tb_source_pkg.sv	2026-12-23 06:14:24.905288600 +0000
-+++ b/tb/tb_source_pkg.sv	2026-12-23 07:16:22.680639994 +0000
+--- a/tb/tb_source_pkg.sv	2026-12-23 08:13:12.879865929 +0000
++++ b/tb/tb_source_pkg.sv	2026-12-23 07:50:43.312351948 +0000
 @@ -109,6 +109,34 @@
      bit           framer_on     = 0;
      bit           lane1_on      = 0;
