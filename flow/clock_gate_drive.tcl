@@ -175,6 +175,7 @@ proc size_clock_drivers {args} {
         -insertion_limit 4.0
         -rounds          3
         -clone           0
+        -registers       0
     }
     array set option $args
     foreach name {-slew_scene -insertion_scene} {
@@ -187,6 +188,20 @@ proc size_clock_drivers {args} {
 
     set gate_pins [clock_gate_pins]
     set sink_pins [clock_sink_pins $clock]
+
+    # With -registers 1 the register clock pins of every clock are held to
+    # the same slew as the gate pins.
+    set register_pins {}
+    if {$option(-registers)} {
+        set block [ord::get_db_block]
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property [get_property $pin instance] is_memory]} { continue }
+            lassign [split [get_full_name $pin] /] inst_name mterm_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+            if {$inst ne "NULL"} { lappend register_pins [$inst findITerm $mterm_name] }
+        }
+    }
     puts "clock drive: [llength $gate_pins] clock gate pins, [llength $sink_pins] $clock sinks"
     set before [clock_figures $gate_pins $sink_pins $slew_scene $insertion_scene $clock]
 
@@ -199,7 +214,7 @@ proc size_clock_drivers {args} {
     set stuck [dict create]
     for {set round 1} {$round <= $option(-rounds)} {incr round} {
         set drivers [dict create]
-        foreach iterm $gate_pins {
+        foreach iterm [concat $gate_pins $register_pins] {
             if {[scene_slew [iterm_pin $iterm] $slew_scene] <= $option(-slew_limit)} { continue }
             set driver [pin_driver $iterm]
             if {$driver ne "NULL"} { dict set drivers [$driver getName] [list $driver $iterm] }

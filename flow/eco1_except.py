@@ -48,7 +48,7 @@ def main():
         out.write('[frozen]\n')
         out.write('reason = "the patch replaced the read mux, address decode and their repair buffers, '
                   'which the sweep then removed as they drove nothing, and the clock stage moved the '
-                  'one resized driver of a late core_clk sink that outgrew its place"\n')
+                  'resized clock drivers that outgrew their place"\n')
         out.write('except = [\n')
         for name in clock + sorted(swept):
             out.write(f'    "{name}",\n')

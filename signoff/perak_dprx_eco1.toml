@@ -126,7 +126,8 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 # Derived in the ECO plan (runs/eco1.rst, Section 2.6). The patch adds 926
 # cells and the clock stage one. Repair and antenna cells are allowed one
 # for every five of the 1,982 nets that the stages touch, and the router's
-# moves of neighbouring nets half as many again as those nets.
+# moves of neighbouring nets half as many again as those nets. The clock
+# stage resizes seven drivers, five of which outgrow their place.
 [[goal]]
 figure = "cells_added"
 max    = 1323
@@ -137,11 +138,11 @@ max    = 480
 
 [[goal]]
 figure = "cells_resized"
-max    = 2
+max    = 7
 
 [[goal]]
 figure = "cells_moved"
-max    = 1
+max    = 5
 
 [[goal]]
 figure = "nets_rerouted"
