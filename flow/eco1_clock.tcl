@@ -55,7 +55,7 @@ set cells_before [cell_states]
 # Register clock pins are held to the same limit, since the new flops add
 # load and wire to the leaves that they join.
 set resized [size_clock_drivers -slew_scene func_tt -insertion_scene func_ss \
-    -slew_limit $eco_gate_slew_limit -insertion_limit $core_insertion_limit -clone 1 -registers 1]
+    -slew_limit $eco_clock_slew_target -insertion_limit $core_insertion_limit -clone 1 -registers 1]
 set moved [place_resized_cells $resized]
 
 estimate_parasitics -placement

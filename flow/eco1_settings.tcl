@@ -37,8 +37,11 @@ set eco_place_density 0.70
 # Clock gate drive
 # ============================================================================
 
-# Clock gate clock pins are held to the register clock pin slew at tt.
-set eco_gate_slew_limit 0.150
+# Clock gate and register clock pins are held to 150 ps at tt. The stage
+# sizes against estimated wires, on which sign-off's extraction read a leaf
+# of new flops 3 ps slower (152 ps for 149), so it aims 15 ps lower.
+set eco_gate_slew_limit  0.150
+set eco_clock_slew_target 0.135
 
 # ============================================================================
 # Repair and route

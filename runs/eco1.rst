@@ -102,12 +102,15 @@ that drive about 680 um to the far end of the SRAM. Both buffers become
 ``clkbuf_16``.
 
 The register clock pins are held to the same 150 ps, since the new flops
-add load and wire to the leaves that they join. The first ECO layout left
-100 register pins over it at tt on estimated wires (up to 214 ps), on five
-leaves of 18 to 23 pins and 106 to 229 um, and their five leaf buffers are
-sized up a step. A resized buffer that no longer fits moves to the nearest
-free sites. The clock stage sizes every driver by the same rule and lists
-what it changed, so its counts are those of the targets below.
+add load and wire to the leaves that they join. The stage sizes against
+estimated wires and aims at 135 ps, because sign-off's extraction read a
+leaf of new flops 3 ps slower than the estimate (152.41 ps for 149 ps in a
+trial that aimed at 150 ps, 59 register pins over the limit). Every driver
+of a gate or register clock pin over that aim is sized up a step in its own
+family, and a gate pin whose driver is already at its largest size gets a
+copy of that driver of its own. A resized buffer that no longer fits moves
+to the nearest free sites. The stage lists what it changed, so its counts
+are those of the targets below.
 
 2.5 Repair and route
 --------------------
@@ -135,12 +138,12 @@ goals are derived below from the counts of the stages.
 ==================  =====  ===================================================
 Figure              Bound  Derivation
 ==================  =====  ===================================================
-cells_added         1,323  926 patch cells and 1 clock buffer, and one repair
-                           or antenna cell for every five of the 1,982 nets
-                           that the stages touch (396)
+cells_added         1,325  926 patch cells and 2 clock buffers, and one repair
+                           or antenna cell for every five of the 1,989 nets
+                           that the stages touch (397)
 cells_removed       480    the sweep, which the exceptions list by name
-cells_resized       7      the two SRAM clock buffers and five leaf buffers
-cells_moved         5      the resized buffers that outgrew their place
-nets_rerouted       2,973  the 1,982 touched nets and half as many again for
+cells_resized       13     the clock drivers that the clock stage sized up
+cells_moved         11     the resized drivers that outgrew their place
+nets_rerouted       2,984  the 1,989 touched nets and half as many again for
                            neighbours that the router moves (review, E1-12)
 ==================  =====  ===================================================
