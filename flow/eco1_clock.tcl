@@ -56,6 +56,70 @@ set cells_before [cell_states]
 # load and wire to the leaves that they join.
 set resized [size_clock_drivers -slew_scene func_tt -insertion_scene func_ss \
     -slew_limit $eco_clock_slew_target -insertion_limit $core_insertion_limit -clone 1 -registers 1]
+
+# A leaf whose buffer is already at its largest size and still leaves a
+# register clock pin over the aim gets a copy of that buffer, fed from the
+# same net, which takes the new flops of the leaf. The first whole run found
+# such a leaf: a buf_16 whose 12 start flops the ECO had joined with 17 new
+# ones, at 151 ps on sign-off's parasitics.
+set new_flops [dict create]
+set cells_file [open $build_dir/eco1_cells.rpt]
+foreach line [split [read $cells_file] "\n"] {
+    if {[lindex $line 0] ne "added"} { continue }
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst ne "NULL" && [$inst findITerm SCD] ne "NULL"} { dict set new_flops [$inst getName] 1 }
+}
+close $cells_file
+
+estimate_parasitics -placement
+set full_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_property $pin instance] is_memory]} { continue }
+    if {[scene_slew $pin func_tt] <= $eco_clock_slew_target} { continue }
+    lassign [split [get_full_name $pin] /] inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    set driver [pin_driver [$inst findITerm $mterm_name]]
+    if {$driver eq "NULL" || [llength [larger_sizes [[$driver getMaster] getName]]] > 0} { continue }
+    dict set full_leaves [$driver getName] $driver
+}
+
+dict for {driver_name driver} $full_leaves {
+    set leaf_net "NULL"
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_net [$iterm getNet] }
+    }
+    set moved_sinks {}
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $new_flops [[$iterm getInst] getName]]} { lappend moved_sinks $iterm }
+    }
+    if {[llength $moved_sinks] == 0} {
+        puts "eco clock: $driver_name is at its largest size and drives no new flop"
+        continue
+    }
+    set name clock_leaf_[string map {. _ [ _ ] {} \\ {}} $driver_name]
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    foreach output [$clone getITerms] {
+        if {[$output isOutputSignal]} { $output connect $net }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved_sinks {
+        $iterm disconnect
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $moved_sinks]}] [expr {$sum_y / [llength $moved_sinks]}]
+    $clone setPlacementStatus PLACED
+    dict set resized $name [list "" [[$driver getMaster] getName] [list added 0.0 [list $driver_name]]]
+    puts "eco clock: $name added beside $driver_name for [llength $moved_sinks] new flops"
+}
+
 set moved [place_resized_cells $resized]
 
 estimate_parasitics -placement

@@ -124,13 +124,13 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 # ============================================================================
 
 # Derived in the ECO plan (runs/eco1.rst, Section 2.6). The patch adds 926
-# cells and the clock stage two. Repair and antenna cells are allowed one
-# for every five of the 1,989 nets that the stages touch, and the router's
+# cells and the clock stage four. Repair and antenna cells are allowed one
+# for every five of the 1,993 nets that the stages touch, and the router's
 # moves of neighbouring nets half as many again as those nets. The clock
 # stage resizes 13 drivers, 11 of which outgrow their place.
 [[goal]]
 figure = "cells_added"
-max    = 1325
+max    = 1329
 
 [[goal]]
 figure = "cells_removed"
@@ -146,7 +146,7 @@ max    = 11
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2984
+max    = 2990
 
 # ============================================================================
 # Faults
