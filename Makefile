@@ -101,7 +101,7 @@ mutant_proofs:
 # SIGNOFF_ARGS passes options to the runs, such as --record.
 SIGNOFF_ARGS =
 
-signoff: synth $(LAYOUT_FINAL) eco1_final
+signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \

@@ -175,7 +175,7 @@ eco1_floorplan_check: $(ECO1_LAYOUT)/final.odb
 # Sign-off of the ECO level
 # ============================================================================
 
-eco1_signoff: eco1_final
+eco1_signoff: eco1_final eco1_sources
 	status=0; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1_checks || status=1; \
@@ -200,7 +200,7 @@ eco1_except: $(ECO1_LAYOUT)/eco1_clock.odb flow/eco1_except.py
 # ECO's built files are marked old, so that the views never rebuild a stage.
 ECO1_VIEW_ARGS = LAYOUT_DIR=$(ECO1_LAYOUT) VIEW_SIGNOFF=$(ECO1_SIGNOFF) $(ECO1_OLD)
 
-eco1_views: eco1_final
+eco1_views: eco1_final eco1_sources
 	$(MAKE) views $(ECO1_VIEW_ARGS)
 
 eco1_view_record: eco1_views
