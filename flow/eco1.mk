@@ -20,7 +20,7 @@ ECO1_NETLIST     = $(ECO1_SYNTH)/$(TOP).v
 ECO1_CHANGED = u_apb_regs.prdata* u_apb_regs.pslverr*
 
 .PHONY: eco1_sources eco1_synth eco1_early eco1_bench eco1_final eco1_checks eco1_clock_report eco1_eq \
-        eco1_floorplan_check eco1_signoff eco1_except eco1_views eco1_view_record
+        eco1_floorplan_check eco1_clock_report_estimated eco1_clock_report_parasitics eco1_signoff eco1_except eco1_views eco1_view_record
 
 # ============================================================================
 # Patched RTL and testbench
@@ -146,6 +146,14 @@ ECO1_SIGNOFF_SPEF_ff = $(ECO1_SIGNOFF)/parasitics/ff_n40C_1v95.spef
 
 eco1_clock_report: $(ECO1_LAYOUT)/final.odb
 	status=0; \
+	$(MAKE) eco1_clock_report_estimated $(ECO1_OLD) || status=1; \
+	$(MAKE) eco1_clock_report_parasitics $(ECO1_OLD) || status=1; \
+	exit $$status
+
+# On estimated wires alone, both modes at ss and ff. It needs no sign-off
+# run, so the planted late clock leaf of the ECO level's faults runs it.
+eco1_clock_report_estimated: $(ECO1_LAYOUT)/final.odb
+	status=0; \
 	for corner in ss ff; do \
 	    for mode in func shift; do \
 	        CLOCK_STAGE=final CLOCK_MODE=$$mode CLOCK_CORNER=$$corner LAYOUT_DIR=$(ECO1_LAYOUT) \
@@ -155,6 +163,11 @@ eco1_clock_report: $(ECO1_LAYOUT)/final.odb
 	        cat $(ECO1_LAYOUT)/clock_report_final_$${mode}_$$corner.rpt || status=1; \
 	    done; \
 	done; \
+	exit $$status
+
+# On the parasitics of the ECO level's whole run, at ss, tt and ff
+eco1_clock_report_parasitics: $(ECO1_LAYOUT)/final.odb
+	status=0; \
 	for corner in ss tt ff; do \
 	    spef=$(ECO1_SIGNOFF)/parasitics/$$(case $$corner in ss) echo ss_100C_1v60;; tt) echo tt_025C_1v80;; ff) echo ff_n40C_1v95;; esac).spef; \
 	    CLOCK_STAGE=final CLOCK_MODE=func CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef LAYOUT_DIR=$(ECO1_LAYOUT) \

@@ -178,7 +178,7 @@ needs   = ["build/eco1/src/rtl/apb_regs.sv"]
 [[fault]]
 name    = "late_clock_leaf"
 build   = "make layout_fault FAULT=tests/faults/late_clock_leaf.tcl LAYOUT_DIR=build/eco1/layout FAULT_STAGE=final"
-command = "make -o build/eco1/layout/final.odb eco1_clock_report"
+command = "make -o build/eco1/layout/final.odb eco1_clock_report_estimated"
 says    = "3.0/0.5   miss"
 needs   = ["build/eco1/layout/final.odb"]
 
