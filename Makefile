@@ -96,8 +96,9 @@ mutant_proofs:
 
 # Both levels from synthesis to GDS (release 1.0, then the ECO of release 1.1
 # on its routed database), then each level's whole run and the project's own
-# checks on its layout. It takes about three hours and stays outside CI. Each
-# part runs even when an earlier one fails, so that one run lists every miss.
+# checks on its layout. It took 3,838 s in the release 1.1 clone and stays
+# outside CI. Each part runs even when an earlier one fails, so that one run
+# lists every miss.
 # SIGNOFF_ARGS passes options to the runs, such as --record.
 SIGNOFF_ARGS =
 

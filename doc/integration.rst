@@ -413,3 +413,67 @@ sign-off run at 15a2163:
 
 No chip-level run has used the views. The join of the chip's grid to the
 straps, the abstract and the timing models have not been tried in a chip.
+
+12. Release 1.1
+===============
+
+Release 1.1 is release 1.0 with the per-lane symbol error counters of the
+design specification, Section 4.3, added by a functional ECO on the routed
+database of release 1.0 (run record of ECO 1). Ports, pins, outline, grid,
+views and the placement of every release 1.0 cell but the clock drivers
+listed in that record are those of release 1.0, and the sections above hold
+for it except where this section says otherwise.
+
+The differences that a chip team sees are listed below.
+
+================================  ===========================================
+Item                              Release 1.1
+================================  ===========================================
+ID register                       0x50440101 (0x50440100 in release 1.0)
+Registers                         SYMBOL_ERROR_A at 0x038 and SYMBOL_ERROR_B
+                                  at 0x03C (interface description, Section
+                                  2.1); release 1.0 gives PSLVERR there
+Scan chains                       0 to 5 and 10 hold 961 to 1,000 flops,
+                                  chain 21 (pclk) 621; the 22 chains hold
+                                  18,813 flops, and the longest takes 1,000
+                                  cycles to load
+core_clk insertion                judged at the latest sink, which arrives
+                                  within 4.0 ns at ss: 3.988 ns on
+                                  estimated wires and 3.845 ns on sign-off's
+                                  extracted wires (4.068 and 3.928 ns in
+                                  release 1.0); the mean on extracted wires
+                                  is 3.659 ns at ss and 1.396 ns at ff, with
+                                  0.112 and 0.065 ns port skew (Section 4)
+pclk insertion                    2.222 ns at ss and 0.781 ns at ff on
+                                  extracted wires (2.179 and 0.768 ns)
+Lane clocks                       lane B1's skew on extracted wires grows to
+                                  0.249 ns at ss (0.134 ns), from the driver
+                                  that one buffer entry gate was given; the
+                                  other trees and every lane's mean are as
+                                  in Section 4 within 0.01 ns
+Clock gate clock pins             within 150 ps at tt on sign-off's
+                                  extracted wires (145 ps; 219 ps in
+                                  release 1.0)
+APB inputs                        worst setup slack +0.776 ns at ss (+2.596
+                                  ns), through the widened read decode to
+                                  ``prdata``, and hold +0.137 ns at ff
+                                  (Section 5 budgets unchanged)
+Resets                            recovery +5.201 ns at ss from the reset
+                                  ports (+6.823 ns), and +2.424 ns inside
+                                  the block from the core reset
+                                  synchronizer (+4.709 ns)
+Other port groups                 lane inputs and pixel outputs within
+                                  0.01 ns of Section 5 in the worst paths
+                                  of sign-off's timing reports; the
+                                  frequency word and APB outputs were not
+                                  taken again
+Views                             as Section 10, from the ECO layout in
+                                  ``build/eco1/views`` (``make eco1_views``)
+================================  ===========================================
+
+Firmware that reads the symbol error counts should read them without
+clearing and take differences between reads. A read and then a commit with
+CLEAR_COUNTERS loses what was counted between the snapshot that the read
+returned and the clear, up to 64 ``pclk`` cycles before the read and three
+after the commit, and a clear also zeroes every other counter and FLAGS.
+

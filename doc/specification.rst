@@ -77,6 +77,11 @@ Cells placed in the layout    84,581        whole sign-off run
 Flops per scan chain          557 to 962    scan shift simulation
 ============================  ============  ===============================
 
+The ECO layout of release 1.1 has 63,419 cells after synthesis, 18,813
+registers, 85,298 cells placed and 621 to 1,000 flops per scan chain (whole
+sign-off run of the ECO level at commit e3226c3, and scan shift simulation
+of its layout).
+
 2. Clocking, resets and modes
 =============================
 
@@ -935,27 +940,35 @@ so that a gate and its own tree stand against the tap buffer and the tree
 below it. The free registers of each tap and the registers behind each gate
 are then padded to the latest of these groups. Each SRAM clock pin is driven
 by a ``clkbuf_8`` beside the nearest flop, fed from the net ahead of that
-flop's leaf buffer. The targets are an insertion of at most 4.0 ns and a skew
-of at most 0.7 ns. Each lane clock drives a local tree over its front end and the
+flop's leaf buffer. The targets are an insertion of at most 4.0 ns at every
+sink, so that the latest sink is judged, and a skew of at most 0.7 ns. Each
+lane clock drives a local tree over its front end and the
 write side of its elastic buffer, with at most 3.0 ns of insertion and 0.5 ns
 of skew. ``pclk`` has a small tree in the south-west. ``scan_clk`` is built
 as a balanced tree to the six clock muxes, so that in the shift mode every
 domain's registers arrive within 1.0 ns of the mean.
 
-The built trees of the 15a2163 layout gave the figures below in the
-project's clock report at ss and ff. Insertion is the mean late arrival at
-the registers and SRAM clock pins, on estimated wires and without OCV
-derates.
+The built trees gave the figures below in the project's clock report at ss
+and ff, on estimated wires and without OCV derates, for the layout of
+release 1.0 (15a2163) and for the ECO layout of release 1.1. Insertion is
+given as the mean and the latest arrival at the registers and SRAM clock
+pins. The latest sink of release 1.0 misses the 4.0 ns target, which was
+then judged on the mean. The ECO of release 1.1 sizes the drivers of the
+two late SRAM clock pins (run record of ECO 1) and brings every sink within
+it, also on sign-off's extracted wires (3.845 ns latest at ss).
 
-=================================  ==============  ==============  ==========
-Tree                               ss              ff              Target
-=================================  ==============  ==============  ==========
-core_clk insertion / skew          3.768 / 0.424   1.515 / 0.220   4.0 / 0.7
-Lane clocks, insertion             2.476 to 2.863  0.925 to 1.071  3.0
-Lane clocks, skew                  at most 0.138   at most 0.047   0.5
-Scan domains from their mean       -0.179 to       -0.212 to       1.0
-(shift)                            +0.066          +0.056
-=================================  ==============  ==============  ==========
+=================================  ===================  ===================  ==========
+Tree                               1.0 ss               1.1 ss               Target
+=================================  ===================  ===================  ==========
+core_clk mean / latest / skew      3.768 / 4.068 /      3.767 / 3.988 /      4.0 / 0.7
+                                   0.424                0.349
+core_clk at ff                     1.515 / 1.617 /      1.515 / 1.606 /
+                                   0.220                0.210
+Lane clocks, latest                2.537 to 2.940       2.539 to 2.943       3.0
+Lane clocks, skew                  at most 0.138        at most 0.222        0.5
+Scan domains from their mean       -0.179 to +0.066     -0.176 to +0.066     1.0
+(shift)
+=================================  ===================  ===================  ==========
 
 The arrivals on extracted wires, which the port budgets count from, are
 given in the integration description, Section 4.
@@ -1114,3 +1127,13 @@ twelve runs of the testbench reach 96.9% of the RTL's lines and 96.1% of its
 branches, and the mutation check catches 25 of 30 mutants over all modules,
 short of the 26 required, and 18 of 20 in control logic (whole sign-off run
 at commit 15ffca6).
+
+Release 1.1 changes the RTL and the testbench by patches applied to copies
+(Sections 4.2 and 4.3, and the run record of ECO 1).
+The patched testbench keeps every check of release 1.0 and adds scenario
+symbol_errors and the symbol error checks of the reset scenarios, within
+the same twelve runs. They reach 97.0% of the patched RTL's lines and
+96.1% of its branches, and the mutation check catches 25 of 30 mutants
+over all modules and 18 of 20 in control logic, with the same five
+survivors as release 1.0 (whole sign-off run of the ECO level at commit
+e3226c3).

@@ -32,6 +32,10 @@ f292876         22 chains     GDS           +1.151   0.000    +0.079    0      0
 0b325f4         22 chains     GDS           +1.090   0.000    +0.103    0      0      999,736
 15a2163         22 chains     GDS           +0.872   0.000    +0.063    0      0      981,933
 15ffca6         22 chains     GDS           +0.872   0.000    +0.063    0      0      981,933
+eco1 b666a6f    ECO 1         GDS           +0.357   0.000    +0.063    n/a    n/a    992,836
+eco1 f57939d    ECO 1         GDS           +0.394   0.000    +0.063    n/a    n/a    992,795
+eco1 9027c4d    ECO 1         GDS           +0.258   0.000    +0.063    n/a    n/a    992,763
+eco1 bc5474b    ECO 1         GDS           +0.273   0.000    +0.063    n/a    0      992,811
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -41,9 +45,16 @@ a later trial of its global route and is not given. Records:
 ``route_scratch.rst``, ``route_real.rst``, ``route_chains22.rst``,
 ``clock_tree.rst``, ``signoff_1.rst``, ``signoff_2.rst``, ``signoff_3.rst``,
 ``signoff_4.rst``, ``signoff_5.rst``, ``skew_past_deadline.rst``, ``mutants.rst``,
-``views.rst``, ``release_1_0.rst`` and ``size.rst``. The run at 0b325f4 came
+``views.rst``, ``release_1_0.rst``, ``eco1.rst``, ``release_1_1.rst`` and
+``size.rst``. The run at 0b325f4 came
 from the changed line buffer with the die still sized from utilization, and
 its whole sign-off failed only on the die area goal. The run at 15a2163 is
 the clean rebuild of release 1.0, and the run at 15ffca6 the clean rebuild
 after the testbench change that followed it, with the same RTL and scripts
-and the same figures.
+and the same figures. The runs named eco1 are the release 1.1 ECO on the
+release 1.0 database (``eco1.rst``), each named by the commit of its
+scripts. They were routed incrementally on that database, so they have no
+global-route overflow of their own. The first ECO trial, with its new cells at their
+mean places, stopped in detailed routing with 1,763 violations and is not
+listed. The row of bc5474b gives the whole run of the release 1.1
+clone at e3226c3, whose scripts build the same ECO layout.

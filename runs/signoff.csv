@@ -14,3 +14,18 @@ perak_dprx,setup_slack_ns,0.973585
 perak_dprx,synth_cells,63413
 perak_dprx,timed_endpoints,86204
 perak_dprx,wire_length_um,4.04421e+06
+perak_dprx_eco1,bench_cycles,24323
+perak_dprx_eco1,bench_pixels_per_cycle,1
+perak_dprx_eco1,cell_area_um2,992811
+perak_dprx_eco1,core_area_um2,6.89792e+06
+perak_dprx_eco1,die_area_um2,7.12858e+06
+perak_dprx_eco1,excepted_endpoints,2430
+perak_dprx_eco1,exceptions,21
+perak_dprx_eco1,hold_slack_ns,0.053097
+perak_dprx_eco1,max_delays_ns,12
+perak_dprx_eco1,period_ns,12.5
+perak_dprx_eco1,power_mw,172.642
+perak_dprx_eco1,setup_slack_ns,0.661455
+perak_dprx_eco1,synth_cells,63419
+perak_dprx_eco1,timed_endpoints,87260
+perak_dprx_eco1,wire_length_um,4.13301e+06
