@@ -28,7 +28,9 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/eco1.mk
+-include flow/compact.mk
 include scripts/checks.mk
+include scripts/trees.mk
 
 # The layout stages name the placed design that CI stops at, and the final
 # routed one. These defaults hold until they do.
@@ -36,7 +38,13 @@ PLACED_DEF          ?= $(BUILD)/layout/scan_stitch.def
 EQUIVALENCE_NETLIST ?= $(PLACED_DEF)
 LAYOUT_FINAL        ?= final
 
-.PHONY: synth eq early bench sim model mutant_proofs signoff clean FORCE
+# make alone builds the hand-off views of release 2.0, the compact level, and
+# their record.
+.DEFAULT_GOAL := all
+
+all: compact_view_record
+
+.PHONY: all synth eq early bench sim model mutant_proofs signoff clean FORCE
 
 # ============================================================================
 # Synthesis
@@ -94,21 +102,23 @@ mutant_proofs:
 # Sign-off
 # ============================================================================
 
-# Both levels from synthesis to GDS (release 1.0, then the ECO of release 1.1
-# on its routed database), then each level's whole run and the project's own
-# checks on its layout. It took 3,838 s in the release 1.1 clone and stays
+# Every level from synthesis to GDS (release 1.0, the ECO of release 1.1 on
+# its routed database, and the compact outline of release 2.0), then each
+# level's whole run and the project's own checks on its layout. It stays
 # outside CI. Each part runs even when an earlier one fails, so that one run
 # lists every miss.
 # SIGNOFF_ARGS passes options to the runs, such as --record.
 SIGNOFF_ARGS =
 
-signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources
+signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources compact_final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1_checks || status=1; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) compact_checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTHESIS_DIR) $(EQUIVALENCE_DIR) $(BUILD)/layout $(BUILD)/sim $(BUILD)/signoff $(BUILD)/eco1
+	rm -rf $(SYNTHESIS_DIR) $(EQUIVALENCE_DIR) $(BUILD)/layout $(BUILD)/sim $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/compact

@@ -973,6 +973,177 @@ Scan domains from their mean       -0.179 to +0.066     -0.176 to +0.066     1.0
 The arrivals on extracted wires, which the port budgets count from, are
 given in the integration description, Section 4.
 
+13.6 Compact outline
+--------------------
+
+Release 2.0 lays out the function of release 1.1 from synthesis in an
+outline of at most four fifths of release 1's die area (5,702,880 um2), for
+floorplans with less room. The edges and order of the pins, the targets and
+the modes are those of release 1. The netlist is release 1.1's, synthesized
+at ``EB_DEPTH`` 10.
+
+13.6.1 Outline and core
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 3,020.16 x 1,887.60 um (5,700,854 um2, 1.6:1). With the 20 um
+core margin of release 1, trimmed to whole rows and sites, the core is
+2,979.88 x 1,844.16 um. The floorplan stage counts 0.723 mm2 of cells in the
+synthesized netlist, which scan flops raise by 0.118 mm2, and 2.276 mm2 of
+SRAMs, so that together they fill 56.7% of the core. The floorplan check
+holds this figure within two points.
+
+13.6.2 SRAM arrangement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1's arrangement of two columns and four rows needs 4 x 416.54 =
+1,666 um of height, which leaves 178 um of the compact core for the five
+channels that took 401 um in release 1. Two rows of four SRAMs are used
+instead, one along the south and one along the north core edge, with all the
+logic in one band between them. The rows take 833 um of the height and
+2,732 um of the width.
+
+The arrangement follows the macro's pin edges. In orientation R0 the read
+port has its data, clock and two address pins on the top edge, and five
+address pins and its select on the east edge. The write port has its data,
+mask and two address pins on the bottom edge between 80 and 296 um from the
+west corner, and seven address pins, its select, write enable and clock on
+the west edge within 185 um of the bottom. Two read address pins also lie on
+the bottom edge, 616 um from the west corner. The south row is placed in R0
+and the north row in MX, so that both rows turn their read data to the band.
+The bank mux and read register of each stream are then placed in the band
+beside its banks, within about 450 um of every read data pin. The macro
+drives its read data after the falling edge of its clock, so the wire and the
+bank mux have about 6 ns of the 12.5 ns period. The write
+side of each row faces its edge channel, where its wires run from the
+strips between the columns.
+
+Stream 0 takes the two western columns and stream 1 the two eastern ones.
+Bank b of a stream lies in the south row for b < 2 and in the west column of
+its pair for even b. The second and fourth columns are mirrored (MY in the
+south row, R180 in the north row), so that the write sides of columns two
+and three face one gap and the read address pins of each pair face the gap
+between its columns. The bank positions are listed below.
+
+==========  =========  ===========  ==============================
+Stream      Bank       Orientation  Lower left corner
+==========  =========  ===========  ==============================
+0           0          R0           (60.26, 81.06) um
+0           1          MY           (803.16, 81.06) um
+0           2          MX           (60.26, 1392.06) um
+0           3          R180         (803.16, 1392.06) um
+1           0          R0           (1548.36, 81.06) um
+1           1          MY           (2271.48, 81.06) um
+1           2          MX           (1548.36, 1392.06) um
+1           3          R180         (2271.48, 1392.06) um
+==========  =========  ===========  ==============================
+
+13.6.3 Strips and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 247.48 um of width that the columns leave is shared among the west
+strip, three gaps and the east strip by the wires that each carries through
+a row. A bank has 48 write pins and 7 read address pins on its far side. The
+outer strips carry one bank's write pins, the middle gap two banks' write
+pins, and the other gaps two banks' read address pins, the APB or test pins
+in the south row and a pixel port in the north row. The east strip also
+carries the south-east corner's pins to the band. Vertical wires in a strip
+use met2 and met4, about 3.2 tracks a micron less the met4 straps, and each
+strip is sized for about 1.6 wires a micron. The widths between SRAM edges
+are given below. Each includes the SRAM halo of 10 um on each side.
+
+==============  ========  ==============================================
+Strip           Width     Wires through the row
+==============  ========  ==============================================
+West            40.00 um  48 write (bank 0 or 2 of stream 0)
+Gap 1           60.00 um  14 read address, 83 APB (south), 21 pix0
+                          (north)
+Gap 2           62.00 um  96 write (two banks)
+Gap 3           40.00 um  14 read address, 47 test (south), 21 pix1
+                          (north)
+East            45.48 um  48 write, 35 corner pins (south)
+==============  ========  ==============================================
+
+Each edge channel is 60 um high before its row is moved to the routing grid
+(Section 13.2), so the south channel is 59.30 um and the north channel 57.32
+um high. A channel carries at most 48 write wires in each direction from a
+strip on met1 and met3, about 25 um of tracks, and the rest is halo and room
+for the pin groups' jogs. The band is 894.46 um high (497.60 to 1,392.06 um)
+and 2.665 mm2 in area, so the cells fill about a third of it before the
+clock trees and repair. Soft blockages cover the strips and the edge
+channels, so that the placer leaves them to wires and repair buffers.
+
+13.6.4 Pins
+~~~~~~~~~~~
+
+The pins keep release 1's edges and layers. The west edge holds the four
+lanes beside the band only, one quarter of the band's height each, lane A0
+at the north end. The pixel ports and the APB and test ports stand at the
+mouths of the gaps that lead to the band, so that their wires run straight
+through a row. The pin groups are given below.
+
+=====================================  =========================================
+Pins                                   Edge and span
+=====================================  =========================================
+lane_a0, lane_a1, lane_b0, lane_b1     west, 517.60 to 1,372.06 um, A0 north
+pix0_*                                 north, 743.26 to 803.26 um (gap 1)
+pix1_*                                 north, 2,221.47 to 2,281.47 um (gap 3)
+apb_*, pclk, presetn                   south, 723.26 to 823.26 um (gap 1)
+scan_*                                 south, 2,221.47 to 2,281.47 um (gap 3)
+core_clk, core_rst_n, freq_*           south, 2,900.16 to 2,980.16 um
+=====================================  =========================================
+
+13.6.5 Power grid
+~~~~~~~~~~~~~~~~~
+
+The grid is release 1's (Section 13.4): met1 rails, met4 straps of 1.6 um
+every 54.28 um, and met5 straps of 3.2 um every 40.8 um, which cross every
+SRAM's ``vccd1`` and ``vssd1`` rings and are the supply pins. The SRAM grid
+covers all four orientations. The static drop is estimated from the logic's
+power of release 1.1 (about 133 mW without the SRAMs) spread over the band,
+2.75e-8 A/um2. A met1 rail between two met4 straps then drops about 7 uV, and
+a met4 strap between two met5 straps about 9 uV, so that the drop lies in the
+vias and is far below the 3% per rail of Section 1.1. Sign-off judges it
+with 5 mW for each active SRAM.
+
+13.6.6 Clock, reset and scan-enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the south-east corner. Its mux, root and trunk are
+those of Section 13.5, but the trunk climbs the east strip from the mux to
+the mean height of the taps and runs west along the band. The trunk is then
+about 2,600 um long. The taps and the tree below them are those of release
+1. The write port clock pin of each SRAM lies on its far side, about 450 um
+from the nearest register, so it is driven by a ``clkbuf_16``.
+
+The lane clock muxes stand at the west edge beside their pins, and each lane
+tree covers its front end and the write side of its elastic buffer. The
+``pclk`` mux stands at the south edge below gap 1, and its tree climbs the
+gap to the APB registers. ``scan_clk`` is balanced to the six muxes as in
+release 1.
+
+Each synchronized reset (the core reset, the four lane resets and the
+synchronized ``presetn``) and ``scan_en`` is built as a buffer tree from its
+source after placement, before the clock trees. Its sinks are clustered by
+place, a leaf buffer drives one cluster, and each level above drives the
+buffers of the level below from the centre of their group. The depth grows
+with the logarithm of the sink count, and the tree's nets are kept from
+later repair. The project's tree report gives each tree's depth in buffers,
+its worst slew and its earliest and latest arrival at ss, and fails on a
+serial chain.
+
+13.6.7 Spare cells
+~~~~~~~~~~~~~~~~~~
+
+Spare cells for a later metal-only change make up about 1% of the placed
+standard cells, taps, fill and decap aside. They stand in clusters on a grid
+over the band, the strips and the edge channels, so that every logic cell
+has a cluster within 150 um. The mix follows the cells that the release 1.1
+patch needed. The clusters are created after global placement with their
+inputs tied, the gates are kept from repair, and the flops are left to the
+tree builder. They add no port and no scan chain entry. A metal-only change
+connects a spare by cutting its tie connections and routing its inputs and
+output on met1 to met4, with the base layers unchanged.
+
 14. Verification
 ================
 

@@ -83,6 +83,7 @@ proc is_flop {master} {
 }
 
 proc check_macros {} {
+    global sram_grid_orients
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -95,7 +96,7 @@ proc check_macros {} {
             lappend faults "$name is not placed"
             continue
         }
-        if {[$inst getOrient] ni {R0 MX}} {
+        if {[$inst getOrient] ni $sram_grid_orients} {
             lappend faults "$name has orientation [$inst getOrient]"
         }
         set box [$inst getBBox]

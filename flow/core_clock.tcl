@@ -56,7 +56,7 @@ foreach {unit patterns} $core_taps {
         set tap [expr {$parts > 1 ? "${unit}_$part" : $unit}]
         set x [expr {[tcl::mathop::+ {*}[lmap point $slice { lindex $point 0 }]] / [llength $slice]}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $slice { lindex $point 1 }]] / [llength $slice]}]
-        if {$x > $array_x0 && $x < $array_x1} { set x $gap_x }
+        if {!$core_trunk_rise_first && $x > $array_x0 && $x < $array_x1} { set x $gap_x }
         set tap_x($tap) $x
         set tap_y($tap) $y
         lappend tap_names $tap
@@ -101,6 +101,17 @@ set legs [list \
     $root_x $root_y  $turn_x $root_y \
     $turn_x $root_y  $turn_x $spine_y \
     $turn_x $spine_y $west_x $spine_y]
+
+# In the compact outline the SRAM rows span the core, so the trunk climbs
+# the east strip to the mean height of all taps and runs west along the
+# logic band.
+if {$core_trunk_rise_first} {
+    set spine_y [expr {[tcl::mathop::+ {*}[lmap tap $tap_names { set tap_y($tap) }]] / [llength $tap_names]}]
+    set west_x [tcl::mathfunc::min {*}[lmap tap $tap_names { set tap_x($tap) }]]
+    set legs [list \
+        $root_x $root_y  $root_x $spine_y \
+        $root_x $spine_y $west_x $spine_y]
+}
 
 set stations 0
 set along $core_trunk_stage

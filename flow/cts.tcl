@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 
-load_stage place_detail
+load_stage $cts_start_stage
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -32,7 +32,7 @@ add_pdn_connect -grid cell_grid -layers [list $strap_v_layer $strap_h_layer]
 # The cell grid's met5 straps run on over each SRAM. This grid only adds the
 # vias from them down to the vertical met4 sides of its vccd1 and vssd1 rings.
 define_pdn_grid -name sram_grid -voltage_domains Core -macro -cells $sram_master \
-    -orient {R0 MX} -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
+    -orient $sram_grid_orients -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers [list $strap_v_layer $strap_h_layer]
 
 pdngen

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
 
-load_timed_stage cts
+load_timed_stage $route_global_start_stage
 protect_sram_inputs
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -80,6 +80,9 @@ set sram_column_gap   120.0
 set sram_top_grid     6.9
 set sram_top_offset   0.8
 
+# The SRAM power grid covers these orientations.
+set sram_grid_orients {R0 MX}
+
 # Row of each bank, counted from the south, and its orientation. Stream 1
 # takes rows 1 and 2, stream 0 rows 3 and 4, so the read pins of each stream
 # face one shared channel.
@@ -181,6 +184,10 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 # ============================================================================
 
 set place_density     0.50
+
+# Detailed placement starts from the stitched netlist, or from a stage that
+# a level adds after it.
+set place_detail_start_stage scan_stitch
 set place_seed        1
 
 # Global-route adjustments that the placer also reads. Lower layers are held
@@ -194,6 +201,10 @@ set ocv_early         0.95
 # ============================================================================
 # Clock trees
 # ============================================================================
+
+# The clock tree stage starts from the detailed placement, or from a stage
+# that a level adds after it.
+set cts_start_stage   place_detail
 
 # The trial tree at placement and the built tree share these settings.
 set clock_buffer      sky130_fd_sc_hd__clkbuf_16
@@ -237,6 +248,9 @@ set scan_domain_limit     1.0
 # station and of branch buffers. An 800 um stage of clkbuf_16 stations
 # drove the branch wires too, and took up to 1.0 ns at ss.
 set core_trunk_stage     1200.0
+
+# The trunk runs west along the mux's row before it climbs to the taps.
+set core_trunk_rise_first 0
 
 # A branch starts with a clkbuf_16 on a long wire, about 0.6 ns for a stage
 # against 0.39 ns for an inverter station, so its length counts 1.5 times
@@ -311,6 +325,10 @@ set eco_hold_margin      0.05
 # to the stream 1 write registers. It closed at 0.05.
 set route_layer_adjustments {met1 0.35 met2 0.05 met3 0.0 met4 0.0}
 
+# Global routing starts from the clock tree stage, or from a stage that a
+# level adds after it.
+set route_global_start_stage cts
+
 # Rounds that remove overflow in the last global route
 set route_congestion_rounds 150
 
@@ -329,3 +347,10 @@ set fill_cells {
     sky130_fd_sc_hd__fill_2
     sky130_fd_sc_hd__fill_1
 }
+
+# ============================================================================
+# Other levels
+# ============================================================================
+
+# A level with its own floorplan names a file that overrides these settings.
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source [file normalize $::env(LAYOUT_SETTINGS)] }

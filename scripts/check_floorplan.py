@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -15,11 +16,12 @@ from collections import defaultdict
 # ============================================================================
 
 
-def read_settings(path):
+def read_settings(path, values=None):
     """Top-level 'set' commands of the flow settings, with $name and
-    $::env(NAME) substituted; values in brackets are skipped."""
+    $::env(NAME) substituted; values in brackets are skipped. Values read
+    from an earlier file are kept unless this one sets them again."""
     text = open(path).read()
-    values = {}
+    values = dict(values or {})
     position = 0
     pattern = re.compile(r'^set\s+(\S+)\s+', re.M)
     while True:
@@ -46,6 +48,32 @@ def read_settings(path):
             value = re.sub(r'\$\{?(\w+)\}?', lambda m: values.get(m.group(1), m.group(0)), value)
         values[name] = value
     return values
+
+
+def tcl_words(text):
+    """Words of a Tcl list, each with its outer braces taken off."""
+    words = []
+    word = None
+    depth = 0
+    for char in text:
+        if depth == 0 and char.isspace():
+            if word is not None:
+                words.append(word)
+            word = None
+            continue
+        if char == '{':
+            depth += 1
+            if depth == 1:
+                word = word or ''
+                continue
+        elif char == '}':
+            depth -= 1
+            if depth == 0:
+                continue
+        word = (word or '') + char
+    if word is not None:
+        words.append(word)
+    return words
 
 
 # ============================================================================
@@ -134,6 +162,15 @@ def read_def(path):
         nets[name] = re.findall(r'\( (\S+) (\S+) \)', statement.split('+')[0])
     design['nets'] = nets
 
+    design['blockages'] = []
+    if '\nBLOCKAGES ' in text:
+        body = text[text.index('\nBLOCKAGES '):text.index('\nEND BLOCKAGES')]
+        for statement in body.split(';'):
+            rect = re.search(r'RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', statement)
+            if rect and re.search(r'-\s+PLACEMENT', statement):
+                design['blockages'].append({'box': tuple(int(v) for v in rect.groups()),
+                                            'soft': '+ SOFT' in statement})
+
     special_layers = defaultdict(set)
     for statement in def_statements(text, 'SPECIALNETS'):
         name = statement.split()[1]
@@ -188,7 +225,76 @@ def check_outline(check, settings, design, sized, macros):
                  f'utilization at the floorplan {utilization:.4f}, target {target} +- {tolerance}')
 
 
+DEF_ORIENT = {'R0': 'N', 'MX': 'FS', 'MY': 'FN', 'R180': 'S'}
+
+
+def check_rows_of_macros(check, settings, design, macros):
+    """Two rows of SRAMs at the south and north core edges, each bank in its
+    planned column and orientation, the columns at the planned strip widths."""
+    units = design['units']
+    master = settings['sram_master']
+    halo = round(float(settings['sram_halo']) * units)
+    columns = int(settings['sram_columns'])
+    stream_columns = {int(key): [int(c) for c in tcl_words(value)]
+                      for key, value in zip(*[iter(tcl_words(settings['sram_stream_columns']))] * 2)}
+    orients = {key: tcl_words(value) for key, value in zip(*[iter(tcl_words(settings['sram_orient']))] * 2)}
+    strips = [float(width) for width in tcl_words(settings['sram_strip_widths'])]
+    srams = {name: entry for name, entry in design['components'].items() if entry['master'] == master}
+    check.expect(len(srams) == 8, f'{len(srams)} SRAMs placed, 8 expected')
+    if not srams:
+        return
+
+    width, height = (round(v * units) for v in macros[master]['size'])
+    core = core_box(design)
+    row_levels = sorted({entry['place'][1] for entry in srams.values() if entry['place']})
+    column_levels = sorted({entry['place'][0] for entry in srams.values() if entry['place']})
+    check.expect(len(row_levels) == 2 and len(column_levels) == columns,
+                 f'SRAMs in {len(column_levels)} columns and {len(row_levels)} rows, {columns} by 2 expected')
+    if len(row_levels) == 2:
+        channels = (row_levels[0] - core[1], core[3] - row_levels[1] - height)
+        planned = float(settings['edge_channel']) * units
+        grid = float(settings['sram_top_grid']) * units
+        check.expect(all(abs(channel - planned) <= grid for channel in channels),
+                     f'edge channels {channels[0] / units:.2f} and {channels[1] / units:.2f} um, '
+                     f'{planned / units:.2f} um planned within a row grid step')
+
+    # Each gap as planned within one site, west strip to east strip
+    if len(column_levels) == columns:
+        edges = [core[0]] + [x for level in column_levels for x in (level, level + width)] + [core[2]]
+        gaps = [(edges[2 * k + 1] - edges[2 * k]) / units for k in range(columns + 1)]
+        site = 0.46
+        wrong = [f'{gap:.2f}/{plan:.2f}' for gap, plan in zip(gaps, strips) if abs(gap - plan) > site + 0.01]
+        check.expect(not wrong, 'strips and gaps ' + ', '.join(f'{gap:.2f}' for gap in gaps)
+                     + f' um as planned within a site{" (" + ", ".join(wrong) + ")" if wrong else ""}')
+
+    for name, entry in sorted(srams.items()):
+        match = re.search(r'u_line_buffer_([01])[./]u_bank([0-3])[./]u_macro$', name.replace('\\', ''))
+        if not match or not entry['place']:
+            check.expect(False, f'{name} is placed and belongs to the array')
+            continue
+        stream, bank = int(match.group(1)), int(match.group(2))
+        row = 'south' if bank < 2 else 'north'
+        column = stream_columns[stream][bank % 2]
+        expected_orient = DEF_ORIENT[orients[row][column]]
+        found_row = ('south' if entry['place'][1] == row_levels[0] else 'north') if len(row_levels) == 2 else '?'
+        found_column = column_levels.index(entry['place'][0]) if entry['place'][0] in column_levels else -1
+        check.expect(found_row == row and found_column == column and entry['orient'] == expected_orient,
+                     f'{name} in the {found_row} row, column {found_column} as {entry["orient"]}, '
+                     f'{row} row, column {column} as {expected_orient} planned')
+        check.expect(entry['halo'] is not None and min(entry['halo']) >= halo,
+                     f'{name} halo {entry["halo"]}, at least {halo} expected')
+
+        x, y = entry['place']
+        keepout = (x - halo + 1, y - halo + 1, x + width + halo - 1, y + height + halo - 1)
+        crossing = [r for r in design['rows']
+                    if r[0] < keepout[2] and keepout[0] < r[2] and r[1] < keepout[3] and keepout[1] < r[3]]
+        check.expect(not crossing, f'{name} keep-out is free of rows ({len(crossing)} rows inside)')
+
+
 def check_macros(check, settings, design, macros):
+    if 'sram_orient' in settings:
+        check_rows_of_macros(check, settings, design, macros)
+        return
     units = design['units']
     master = settings['sram_master']
     halo = round(float(settings['sram_halo']) * units)
@@ -337,7 +443,7 @@ def check_chains(check, settings, design, macros):
         return result
 
     def is_repeater(owner):
-        return re.search(r'__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$', components[owner]['master'])
+        return re.search(r'__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)\w*_\d+$', components[owner]['master'])
 
     def next_links(net):
         """Scan inputs and scan outputs reached from a net through repeaters."""
@@ -392,6 +498,150 @@ def check_chains(check, settings, design, macros):
     check.expect(chained == scan_flops, f'{len(chained)} of {len(scan_flops)} scan flops are on chains')
 
 
+def is_physical(master_name, macro):
+    return (macro['class'].split()[-1:] in (['WELLTAP'], ['SPACER'])
+            or re.search(r'__(decap|fill|tap)', master_name) is not None)
+
+
+def centre(entry, macro, units):
+    width, height = macro['size']
+    if entry['orient'] in ('E', 'W', 'FE', 'FW'):
+        width, height = height, width
+    x, y = entry['place']
+    return x + width * units / 2, y + height * units / 2
+
+
+def check_spares(check, settings, design, macros):
+    units = design['units']
+    prefix = settings['spare_prefix']
+    reach = float(settings['spare_reach']) * units
+    components = design['components']
+
+    masters = tcl_words(settings['spare_masters'])
+    function_of = {master: function
+                   for function, names in zip(masters[0::2], masters[1::2]) for master in tcl_words(names)}
+    function_of[settings['spare_tie_master']] = 'tie'
+    patch = tcl_words(settings['spare_patch_cells'])
+    patch = {function: int(count) for function, count in zip(patch[0::2], patch[1::2])}
+    basic = [function for function, count in patch.items()
+             if count and count >= float(settings['spare_minimum_share']) * sum(patch.values())]
+
+    # Clusters by number
+    pattern = re.compile(re.escape(prefix) + r'_(\d+)_(tie|\d+)$')
+    clusters = defaultdict(list)
+    for name in components:
+        match = pattern.match(name)
+        if match:
+            clusters[int(match.group(1))].append(name)
+    check.expect(bool(clusters), f'{len(clusters)} spare clusters in the DEF')
+    if not clusters:
+        return
+    last = max(clusters)
+    missing = [number for number in range(last + 1) if number not in clusters]
+    for number in missing:
+        check.expect(False, f'spare cluster {number} is missing from clusters 0 to {last}')
+    if not missing:
+        check.expect(True, f'spare clusters 0 to {last}, none missing')
+
+    def place_of(name):
+        return centre(components[name], macros[components[name]['master']], units)
+
+    centres = {}
+    for number, names in clusters.items():
+        xs, ys = zip(*(place_of(name) for name in names))
+        centres[number] = (sum(xs) / len(xs), sum(ys) / len(ys))
+
+    # Mix, where a cluster with no register near it has gates for its flops
+    mixes = {}
+    for number, names in clusters.items():
+        counts = defaultdict(int)
+        for name in names:
+            counts[function_of.get(components[name]['master'], 'other')] += 1
+        mixes[number] = dict(counts)
+    flopped = [mix for mix in mixes.values() if mix.get('flop')]
+    usual = max(flopped or list(mixes.values()), key=lambda mix: flopped.count(mix))
+    without_flop = dict(usual)
+    without_flop['gate'] = without_flop.get('gate', 0) + without_flop.pop('flop', 0)
+    odd = sorted(number for number, mix in mixes.items() if mix not in (usual, without_flop))
+    text = ', '.join(f'{usual[f]} {f}' + ('s' if usual[f] > 1 else '') for f in patch if f in usual)
+    plain = sum(1 for mix in mixes.values() if mix == without_flop and mix != usual)
+    check.expect(not odd, f'every spare cluster holds {text} and a tie, {plain} with gates for the flops'
+                 + (f' (clusters {odd[:8]} differ)' if odd else ''))
+    short = [f for f in basic if usual.get(f, 0) < 1] + ([] if usual.get('tie') == 1 else ['tie'])
+    check.expect(not short and 'other' not in usual,
+                 f'a cluster has a tie and each function over {settings["spare_minimum_share"]} of the patch'
+                 + (f' (short of {short})' if short else ''))
+
+    # Inputs tied, flop clocks on a clock, no scan flop
+    pin_net = {}
+    for net, connections in design['nets'].items():
+        for owner, pin in connections:
+            pin_net[(owner, pin)] = net
+    faults = []
+    for number, names in clusters.items():
+        tie = f'{prefix}_{number}_tie'
+        low = pin_net.get((tie, 'LO'))
+        for name in names:
+            if name == tie:
+                continue
+            macro = macros[components[name]['master']]
+            if 'SCD' in macro['pins']:
+                faults.append(f'{name} is a scan flop')
+            for pin, direction in macro['pins'].items():
+                if direction != 'INPUT':
+                    continue
+                net = pin_net.get((name, pin))
+                clocked = function_of.get(components[name]['master']) == 'flop' and pin == 'CLK'
+                if net is None or low is None or (net == low) == clocked:
+                    faults.append(f'{name}/{pin} on {net}')
+    check.expect(not faults, f'spare inputs tied to their cluster\'s tie, flop clocks on a clock ({len(faults)} faults'
+                 + (f', first {faults[:3]})' if faults else ')'))
+
+    # Keep-outs: SRAMs with halos, hard blockages
+    keepouts = [blockage['box'] for blockage in design['blockages'] if not blockage['soft']]
+    logic = []
+    spares = 0
+    for name, entry in components.items():
+        macro = macros[entry['master']]
+        if not entry['place'] or is_physical(entry['master'], macro):
+            continue
+        if macro['class'].startswith('BLOCK'):
+            width, height = (round(v * units) for v in macro['size'])
+            x, y = entry['place']
+            left, bottom, right, top = entry['halo'] or (0, 0, 0, 0)
+            keepouts.append((x - left, y - bottom, x + width + right, y + height + top))
+        elif pattern.match(name):
+            spares += 0 if name.endswith('_tie') else 1
+        else:
+            logic.append((name, centre(entry, macro, units)))
+
+    share = spares / len(logic) if logic else 0.0
+    target = float(settings['spare_share'])
+    # Repair adds cells after the spare stage, so a later DEF may read a little under the target.
+    check.expect(share >= 0.9 * target,
+                 f'{spares} spares for {len(logic)} logic cells ({100 * share:.2f}%), target {100 * target:.2f}%')
+
+    # Reach of every logic cell
+    buckets = defaultdict(list)
+    for x, y in centres.values():
+        buckets[(int(x // reach), int(y // reach))].append((x, y))
+    farthest, farthest_name, beyond, unmeasured = 0.0, None, 0, 0
+    for name, (x, y) in logic:
+        if any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in keepouts):
+            unmeasured += 1
+            continue
+        i, j = int(x // reach), int(y // reach)
+        near = [point for di in (-1, 0, 1) for dj in (-1, 0, 1) for point in buckets.get((i + di, j + dj), [])]
+        distance = min(math.hypot(px - x, py - y) for px, py in (near or centres.values()))
+        if distance > reach:
+            beyond += 1
+        if distance > farthest:
+            farthest, farthest_name = distance, name
+    check.expect(beyond == 0,
+                 f'farthest logic cell {farthest / units:.1f} um from a spare cluster ({farthest_name}), '
+                 f'{beyond} cells over {reach / units:.0f} um, {unmeasured} in keep-outs not measured')
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -401,16 +651,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True, help='placed DEF with stitched chains')
     parser.add_argument('--sized-def', required=True, help='scan-inserted DEF that the outline was sized for')
-    parser.add_argument('--settings', required=True, help='layout settings')
+    parser.add_argument('--settings', required=True, action='append',
+                        help='layout settings; a later file adds to an earlier one')
     parser.add_argument('--limits', default='signoff/perak_dprx.limits.toml')
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.sized_def, arguments.settings, arguments.limits):
+    for path in (arguments.def_file, arguments.sized_def, *arguments.settings, arguments.limits):
         if not os.path.exists(path):
             print(f'MISS  {path} is missing')
             return 1
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings = read_settings(path, settings)
     with open(arguments.limits, 'rb') as handle:
         limits = tomllib.load(handle)
     macros = read_lef([settings['cell_lef'], settings['sram_lef']])
@@ -423,6 +676,8 @@ def main():
     check_pins(check, design)
     check_layers(check, settings, design, limits)
     check_chains(check, settings, design, macros)
+    if 'spare_prefix' in settings:
+        check_spares(check, settings, design, macros)
 
     print(f'floorplan check: {check.misses} misses')
     return 1 if check.misses else 0

@@ -8,7 +8,7 @@ import sys
 
 # Another level's placed DEF can be named on the command line.
 DEF_FILE = sys.argv[1] if len(sys.argv) > 1 else 'build/layout/scan_stitch.def'
-SRAM = 'u_line_buffer_1.u_bank1.u_macro'
+SRAM = sys.argv[2] if len(sys.argv) > 2 else 'u_line_buffer_1.u_bank1.u_macro'
 
 # The origin stays where it was, so only the orientation is wrong.
 text = open(DEF_FILE).read()
