@@ -349,12 +349,22 @@ from outside the outline.
 10. Views
 =========
 
-The views are built from the routed layout with::
+10.1 Files
+----------
+
+The views of a level are built from its routed layout and from the
+sign-off run that judged that layout, so the sign-off run comes first::
 
     make final
+    make signoff
     make views
 
-The files are written to ``build/views`` and are listed below.
+Release 1.0's views are written to ``build/views`` and release 1.1's to
+``build/eco1/views`` (``make eco1_views``). Another level takes the same
+rules with its own ``LAYOUT_DIR`` and ``VIEW_SIGNOFF``. The views of
+release 1.0 made at 15a2163 came before these rules. They rest on the
+layout flow's own extraction and have nominal delay arcs, and they are made
+again by the same commands. The files are listed below.
 
 ==========================  ===================================================
 File                        Content
@@ -365,29 +375,95 @@ perak_dprx.lef              abstract: outline, pins on their edges and layers,
 perak_dprx_ss.lib           timing model at ss 1.60 V 100 C, functional mode
 perak_dprx_ff.lib           timing model at ff 1.95 V -40 C, functional mode
 perak_dprx.v                netlist with scan chains, clock trees and buffers
-perak_dprx_ss.spef          parasitics at ss, maximum RC
-perak_dprx_ff.spef          parasitics at ff, minimum RC
+perak_dprx_ss.spef          sign-off's parasitics at ss, maximum RC
+perak_dprx_ff.spef          sign-off's parasitics at ff, minimum RC
 perak_dprx_func.sdc,        constraints of both modes, written out by the
 perak_dprx_shift.sdc        timer on the built clock trees
 ==========================  ===================================================
 
-Each timing model was written in a session of one corner, because with
-both corners loaded the fast model took the slow corner's clock to output.
-The models were written from the functional constraints without their
-driving cells, which name the slow library. Path exceptions given with an
-end point were left out by the model writer, which can make a model tighter
-than the block. The setup arcs of the models carry the block's 5% OCV, but
-the clock-to-output arcs are nominal, so a chip level must derate the
-block's delays as it does its own. There is no model of the shift mode, and
-chip-level shift timing must use the netlist, the parasitics and the shift
-constraints.
+10.2 Timing models
+------------------
+
+Each timing model is written in a session of one corner, because with both
+corners loaded the fast model took the slow corner's clock-to-output. The
+models are written from the functional constraints without their driving
+cells, since the driving cell of a clock port would be counted into every
+arc and the chip adds its own. Each gate input is timed alone, as sign-off
+times it.
+
+Every arc of the models carries the block's 5% OCV (0.95 early and 1.05
+late), the setup and hold arcs as well as the clock-to-output and clock
+tree arcs. A chip level must therefore not derate the block's model again,
+for example with ``set_timing_derate -early 1.0 -cell_delay`` and
+``-late 1.0`` on the model's cell, while its own cells keep their derate.
+There is no model of the shift mode, and chip-level shift timing must use
+the netlist, the parasitics and the shift constraints.
+
+10.3 Exceptions left out of the models
+--------------------------------------
+
+The model writer leaves out every path exception that is given with
+``-to`` or ``-through``. Those of the functional constraints are listed
+below with the paths that they cover and what the chip must constrain in
+their place. Exceptions given with ``-from`` alone are kept, and the six
+reset ports and ``scan_in``, whose hold is false from the port, have setup
+arcs only.
+
+============================================  =============================  =========================================
+Exception                                     Paths covered                  Chip constraint
+============================================  =============================  =========================================
+``set_max_delay 12.0 -ignore_clock_latency``  the last flop of each of the   bound ``scan_out`` in the functional mode
+``-to scan_out*``                             22 chains to its ``scan_out``  as an asynchronous output, or set a false
+                                              bit                            path to it. The model gives it a
+                                                                             clock-to-output arc of the chain's clock,
+                                                                             which must not be timed as a budget.
+``set_false_path -hold -to scan_out*``        the same paths                 no hold check on ``scan_out`` in the
+                                                                             functional mode
+``set_max_delay 12.0 -ignore_clock_latency``  register paths inside the      none. No port path joins two of these
+and ``set_false_path -hold``, each            block between core_clk and     clocks, so no arc of the model depends on
+``-from`` one clock ``-to`` another           each lane clock and between    them.
+                                              core_clk and pclk, both ways
+============================================  =============================  =========================================
+
+10.4 Extraction of each view
+----------------------------
+
+Each view rests on sign-off's own extraction of the level's layout where it
+rests on one at all. The layout flow's own extraction is used by no view.
+The extraction of each view and its distance from sign-off are given below,
+from the view record of release 1.1 (run record of release 1.1, Section 3).
+
+=====================  ================================  ==============================
+View                   Extraction                        Distance from sign-off
+=====================  ================================  ==============================
+SPEF                   sign-off's files of the corner,   none, the files are equal line
+                       copied unchanged                  for line but the date
+Liberty models         sign-off's extraction of the      arcs within 6 ps of the flat
+                       corner                            timing of the views at ss and
+                                                         1 ps at ff, hold within 4 ps
+Constraints            reference registers chosen on     flat timing of the views
+                       sign-off's ss extraction          within 1 ps of sign-off's
+                                                         worst slack at ss and 23 ps
+                                                         at ff
+GDS, LEF, netlist      none                              none
+=====================  ================================  ==============================
+
+On the same layout the flow's own extraction gives the functional setup at
+ss as +0.274 ns against sign-off's +0.661 ns, and the shift hold at ss as
++0.151 ns against +0.275 ns.
+
+10.5 Constraints
+----------------
 
 The two constraint files source nothing. Each port budget of the design's
 constraints counts from the mean clock arrival at the block's registers
 (Section 5), which the files give as the name of the register nearest that
-mean at ss. A fresh timing session that reads the view netlist, the view
-parasitics and these files with the cell and SRAM Liberty reproduces the
-sign-off slack, as ``make view_record`` shows (record of the views).
+mean at ss. The register is looked up on sign-off's ss parasitics and serves
+both corners, while sign-off looks up its own at each corner, so the output
+checks at ff can move by up to about 20 ps. A fresh timing session that
+reads the view netlist, the view parasitics and these files with the cell
+and SRAM Liberty reproduces the sign-off slack, as ``make view_record``
+shows (record of the views).
 
 11. Not checked
 ===============
@@ -467,7 +543,8 @@ Other port groups                 lane inputs and pixel outputs within
                                   of sign-off's timing reports; the
                                   frequency word and APB outputs were not
                                   taken again
-Views                             as Section 10, from the ECO layout in
+Views                             as Section 10, from the ECO layout and
+                                  its sign-off run, in
                                   ``build/eco1/views`` (``make eco1_views``)
 ================================  ===========================================
 

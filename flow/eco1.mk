@@ -20,7 +20,7 @@ ECO1_NETLIST     = $(ECO1_SYNTH)/$(TOP).v
 ECO1_CHANGED = u_apb_regs.prdata* u_apb_regs.pslverr*
 
 .PHONY: eco1_sources eco1_synth eco1_early eco1_bench eco1_final eco1_checks eco1_clock_report eco1_eq \
-        eco1_floorplan_check eco1_clock_report_estimated eco1_clock_report_parasitics eco1_signoff eco1_except eco1_views eco1_view_record
+        eco1_floorplan_check eco1_clock_report_estimated eco1_clock_report_parasitics eco1_signoff eco1_except eco1_views eco1_view_record eco1_view_plants
 
 # ============================================================================
 # Patched RTL and testbench
@@ -209,8 +209,9 @@ eco1_except: $(ECO1_LAYOUT)/eco1_clock.odb flow/eco1_except.py
 # Hand-off views of the ECO level
 # ============================================================================
 
-# The view rules of release 1.0, on the ECO layout and its sign-off run. The
-# ECO's built files are marked old, so that the views never rebuild a stage.
+# The view rules of release 1.0, on the ECO layout and the parasitics and
+# reports of its sign-off run. The ECO's built files are marked old, so that
+# the views never rebuild a stage.
 ECO1_VIEW_ARGS = LAYOUT_DIR=$(ECO1_LAYOUT) VIEW_SIGNOFF=$(ECO1_SIGNOFF) $(ECO1_OLD)
 
 eco1_views: eco1_final eco1_sources
@@ -218,3 +219,6 @@ eco1_views: eco1_final eco1_sources
 
 eco1_view_record: eco1_views
 	$(MAKE) view_record $(ECO1_VIEW_ARGS)
+
+eco1_view_plants: eco1_view_record
+	$(MAKE) view_plants $(ECO1_VIEW_ARGS) VIEW_OLD="$(ECO1_OLD)"

@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# The views take seconds, and leave the other cores to the layout runs.
+set_thread_count 4
+
 set mode $::env(VIEW_MODE)
 if {$mode eq "shift"} {
     set sdc_file $shift_sdc_file
@@ -13,16 +16,27 @@ if {$mode eq "shift"} {
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints look up in the timer. Sign-off's own ss parasitics
+# are read first, so that the lookup sees the routed tree as sign-off does.
+# The register is chosen at ss and is written as a reference pin, whose own
+# latency the timer then takes at each corner.
+set spef_file $::env(VIEW_SPEF)
+if {![file isfile $spef_file]} { stage_failed "no sign-off parasitics $spef_file" }
+
 load_kit $slow_lib
 read_db $build_dir/final.odb
 source $rc_script
+read_spef $spef_file
 
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints look up in the timer. Parasitics are read first, as
-# at sign-off, so that the lookup sees the routed tree. The register is
-# chosen at ss and is written as a reference pin, whose own latency the
-# timer then takes at each corner.
-read_spef $build_dir/final_ss.spef
+# Every wire that the file names must reach all of its loads. A file of
+# another layout still reads, with only warnings.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+    stage_failed "$spef_file does not fit $build_dir/final.odb: [join [split [string trim $annotation] \n] " "]"
+}
 set ::clock_tree_built 1
 read_constraints
 foreach clock [all_clocks] {

@@ -153,6 +153,38 @@ nets_rerouted       2,990  the 1,993 touched nets and half as many again for
                            neighbours that the router moves (review, E1-12)
 ==================  =====  ===================================================
 
+These bounds are not the plan's first ones. The goals were derived again
+after each build from the counts of that build, so they were fitted to what
+the build did and do not bound the ECO ahead of it. The resized drivers
+went from 2 to 13 and the moved ones from 1 to 11 in this way. The plan's
+first bounds and each change are listed below, by the commit that made it.
+
+=============  ========  =======  =======  =======  ========
+Figure         3f4289c   f57939d  9027c4d  bc5474b  Measured
+=============  ========  =======  =======  =======  ========
+cells_added    1,323     1,323    1,325    1,329    1,197
+cells_removed  480       480      480      480      480
+cells_resized  2         7        13       13       13
+cells_moved    1         5        11       11       11
+nets_rerouted  2,973     2,973    2,984    2,990    2,705
+=============  ========  =======  =======  =======  ========
+
+The first bounds counted the patch's 926 cells, one clock buffer (the
+gate's own driver), the two late SRAM clock buffers sized up in place, one
+of which had to move, and the 1,982 nets that the stages then touched. At
+f57939d the register clock pins were held to 150 ps too, because the first
+ECO layout left 100 of them over it (up to 214 ps) on five leaves that the
+new flops had joined. Their buffers were sized up a step, so the bounds
+took the seven resized and five moved drivers that this stage reported. At
+9027c4d the stage aimed at 135 ps after sign-off read 152.41 ps on a leaf
+of new flops (build 3 of Section 3). It sized 13 drivers, 11 of which moved,
+gave a lane B1 buffer entry gate a driver of its own, and touched 1,989
+nets. At bc5474b two full ``buf_16`` leaves of the ``pclk`` snapshot gate
+got a copy of their buffer (build 4), which made four clock buffers and
+1,993 touched nets. The goals check therefore shows that the final layout
+agrees with the last derivation. It is not an independent bound of the
+ECO, which the review asked for (design review, Section 4, E1-10).
+
 3. Builds
 =========
 
@@ -280,7 +312,8 @@ Every check but the mutation check passed, in both modes at ss, tt and ff.
 The frozen check found no change of ports, pins, pin order, outline or
 start placement beyond the exceptions, and every exception matched a
 change. The goals measured 1,197 cells added (at most 1,329), 480 removed
-(480), 13 resized (13), 11 moved (11) and 2,705 nets rerouted (2,990). The
+(480), 13 resized (13), 11 moved (11) and 2,705 nets rerouted (2,990),
+against the bounds as last derived (Section 2.6). The
 equivalence checks proved all 18,813 registers of the ECO layout against
 the patched RTL's netlist, and the rtl check proved 18,794 of 18,812
 register next states against the patched RTL, with 18 bits of the line
@@ -386,6 +419,9 @@ traced further. Every figure stays within its target.
   made.
 * The register clock pins of the ECO reach 133.12 ps at tt against 150 ps
   (112.04 ps in release 1.0), on the leaves that the new flops joined.
-* The bench's time inside the ECO level's whole run is given in Section 5
-  beside release 1.0's; both exceed the 40 s that the sign-off command asks
-  for (README, open items).
+* The twelve runs of the bench took 36.2 s of simulation in the ECO
+  level's whole run and 30.4 s in release 1.0's (``rtl_simulation_s`` of
+  each run's report, 36.187 and 30.375 s), and 36.8 s in the ECO level's
+  release run. All lie under the 40 s that the sign-off command asks for.
+  The bench check's own times, 75 s and 42 s, include the build of the
+  bench.

@@ -25,6 +25,7 @@ in order:
    ``build/eco1/views`` from the routed database of step 1 in 13 s.
 4. ``make eco1_view_record``, which timed the views in fresh sessions and
    compared them with the layout and with the sign-off of step 1, in 815 s.
+   Its fault and the second record are in Section 3.
 
 The release 1.0 database of the clone gave the DEF of the clean rebuild of
 15ffca6 (MD5 c0ab2661a20e919b72b87972c08b7a12), and the ECO on it gave the
@@ -73,6 +74,9 @@ both levels' function checks ran side by side, they took 31.3 s and 29.9 s.
 3. Views and their record
 =========================
 
+3.1 First record
+----------------
+
 ``make eco1_views`` wrote the nine views of release 1.0's list (integration
 description, Section 10) from the ECO layout. The view record ended
 ``VIEW RECORD FAILED: 2 faults``:
@@ -88,9 +92,9 @@ description, Section 10) from the ECO layout. The view record ended
       FAULT: ss apb_penable hold: model 0.918 ns against flat 0.890 ns, more than 20 ps apart
       FAULT: ss apb_psel hold: model 0.924 ns against flat 0.896 ns, more than 20 ps apart
 
-  The model is 28 ps optimistic on the hold requirement of these two
-  inputs at ss; at ff their group is within 8 ps. The cause was not traced
-  in this round, and the item is open.
+  A model hold requirement above flat timing is pessimistic, since it asks
+  the chip to hold these inputs 28 ps longer than the block needs. At ff
+  their group was within 8 ps.
 * With sign-off's parasitics the views reproduce sign-off's register setup,
   hold, recovery and removal to the picosecond in the functional mode at ss
   and ff. With the views' own parasitics the functional setup at ss is
@@ -98,7 +102,110 @@ description, Section 10) from the ECO layout. The view record ended
   extraction (+0.273 ns), and the shift hold at ss is 85 ps below
   sign-off's.
 
-4. Not checked
+3.2 Cause of the hold fault
+---------------------------
+
+Both inputs reach ``u_apb_regs.pslverr`` through one ``o32a_1``
+(``eco1__082684_``), two of whose inputs carry the same signal from
+``eco1__045740_``. The layout tool, which writes the models, times such
+inputs as switching together and takes 29 ps off that gate's early delay.
+Sign-off and the views' flat timing time each input alone. The data path
+of the model session is therefore 27.5 ps faster after the 0.95 derate,
+and its hold requirement 28 ps higher. Clock latency, library hold time,
+derates and parasitics agree between the two sessions, and only one
+corner was loaded. The delay of the gate in each timer, at ss on the
+views' parasitics, is given below::
+
+    layout tool  B2 ^ -> X ^  Table value = 0.3481
+                              Inputs that switch together: delay -0.0290, slew -0.0047
+                 eco1__082684_/X (sky130_fd_sc_hd__o32a_1)  0.3032
+    OpenSTA      B2 ^ -> X ^  Table value = 0.3481
+                 eco1__082684_/X (sky130_fd_sc_hd__o32a_1)  0.3307
+
+With the joint inputs turned off, the layout tool's hold slack of the
+``apb_penable`` path is +1.1645 ns, against +1.1612 ns in OpenSTA.
+
+3.3 Changes
+-----------
+
+The model sessions now time each gate input alone, through a settings file
+of the layout tool kept with the tools. The models, the SPEF views and the
+constraints rest on sign-off's own extraction of each corner, and the SPEF
+views are sign-off's files. Every delay arc of the models carries the 5%
+OCV that their check arcs already held, so the chip-level session of the
+record no longer derates the model. The record also checks that the SPEF
+views equal sign-off's files, and a planted fault times the model with
+nominal delay arcs, which must fail.
+
+3.4 Second record
+-----------------
+
+The views and the record were made again on the same ECO layout, with the
+sign-off run of Section 2 as ``VIEW_SIGNOFF`` (the same DEF, and its SPEF
+files equal line for line to those in ``build/signoff/perak_dprx_eco1``).
+The layout and synthesis files of the work tree are newer than the build,
+so ``make eco1_views`` would have rebuilt both layouts, and the view rules
+were run directly, with the ECO's ``final.*`` files marked old by ``-o``
+(written ``OLD`` below) and the clone's sign-off folder as ``RUN``::
+
+    RUN=/var/cache/perak/rel11_e3226c3/build/signoff/perak_dprx_eco1
+    make views LAYOUT_DIR=build/eco1/layout VIEW_SIGNOFF=$RUN $OLD
+    make view_record LAYOUT_DIR=build/eco1/layout VIEW_SIGNOFF=$RUN $OLD
+    make view_plants LAYOUT_DIR=build/eco1/layout VIEW_SIGNOFF=$RUN VIEW_OLD="$OLD" $OLD
+
+The layout tool's settings file of the model sessions,
+``tools/views_hook.tcl``, which holds only the command that turns the
+joint inputs off, is not yet in the repository. These runs were given a
+copy of it outside the repository through ``VIEW_MODEL_HOOK``, and until
+the file is added ``make views`` stops at the first model session.
+
+The views took 24 s and the record 815 s. The record ended ``VIEW RECORD
+DONE: 0 faults``, and each of the four planted faults failed it (hold 1
+fault, nominal delay arcs 218, moved pin 3, renamed label 2). The figures
+that changed are listed below.
+
+===================================  ============  =============  =========
+Figure                               First record  Second record  Sign-off
+===================================  ============  =============  =========
+apb_penable hold at ss, model        0.918 ns      0.887 ns       -
+apb_penable hold at ss, flat         0.890 ns      0.887 ns       -
+APB input hold group at ss,          28 ps         1 ps           -
+largest difference
+Setup and clock-to-output arcs,      6 / 1 ps      6 / 1 ps       -
+largest difference at ss / ff
+Hold and minimum clock-to-output     28 / 8 ps     4 / 2 ps       -
+arcs, largest difference at ss / ff
+func setup at ss, views              +0.274 ns     +0.661 ns      +0.661 ns
+func recovery at ss, views           +2.279 ns     +2.424 ns      +2.424 ns
+shift hold at ss, views              +0.190 ns     +0.276 ns      +0.275 ns
+Largest slack difference from        0.388 ns      0.023 ns       -
+sign-off, any check
+Faults                               2             0              -
+===================================  ============  =============  =========
+
+The remaining slack differences, up to 23 ps on the output checks at ff,
+come from the reference registers of the view constraints, which are chosen
+at ss and serve both corners. At ss the views now name sign-off's register
+for lane_a1_clk, lane_b0_clk and lane_b1_clk, another bit of sign-off's
+register for core_clk, lane_a0_clk and pclk, and another register for
+scan_clk, and every check at ss lies within 1 ps of sign-off's. The layout's own
+extraction, timed in the same way, still gives the functional setup at ss
+as +0.274 ns and the shift hold at ss as +0.151 ns.
+
+4. Known weakness of the layout
+===============================
+
+The core reset reaches the far set and reset pins of the block through a
+serial chain of 35 repair buffers on the worst recovery path of the ECO
+layout, 13 more than release 1.0's 22, added by the ECO's repair for the
+reset loads of the new flops. Recovery still meets timing, at +2.424 ns at
+ss. The layout tool warned, on estimated wires, that switching neighbours
+could move one net of that chain (after ``load_slew31323``) by 0.62 of the
+supply and another by 0.67. No check of the sign-off judges crosstalk, and
+these nets were not analysed. This is a known weakness of the release 1.1
+layout. It was not traced past the chain (run record of ECO 1, Section 7).
+
+5. Not checked
 ==============
 
 The LEF was not read by a chip-level router. A shift-mode model and a

@@ -224,7 +224,29 @@ recovery 105 ps below sign-off's, and the hold 81 ps above. Every check of
 the views meets timing at both corners. The worst is the shift hold at ff,
 at +0.084 ns.
 
-5. Open points
+5. Later changes
+================
+
+The view rules were changed for release 1.1 (run record of release 1.1,
+Section 3), and the figures above are those of the first views. The
+changes are listed below.
+
+======================  ==========================  ===============================
+Item                    First views                 Release 1.1
+======================  ==========================  ===============================
+SPEF views              flow's own extraction       sign-off's files, unchanged
+Models timed on         flow's own extraction       sign-off's extraction
+Joint gate inputs       switching together          each input alone, as sign-off
+Model delay arcs        nominal, derated by the     5% OCV in the model, which the
+                        chip level                  chip level must not derate
+Reference registers     looked up on the flow's ss  looked up on sign-off's ss
+                        extraction                  extraction
+Second timing run       sign-off's parasitics       the layout's own extraction
+Record checks           pins, arcs, slack           also the SPEF views against
+                                                    sign-off's files
+======================  ==========================  ===============================
+
+6. Open points
 ==============
 
 The following were not checked:

@@ -54,10 +54,10 @@ link_design model_chip
 # ============================================================================
 
 # Clocks, drives, loads and the design-wide derate are those of the view
-# constraints. The model's check arcs already hold the block's on-chip
-# variation, and its delay arcs take the derate of the level that reads it,
-# as cell delays do. Each port's budget is set to zero against its clock at
-# the clock port, so that times read at the ports are the model's own.
+# constraints. Every arc of the model already holds the block's on-chip
+# variation, so the model itself is not derated again. Each port's budget is
+# set to zero against its clock at the clock port, so that times read at
+# the ports are the model's own.
 set constraints [open $view_dir/perak_dprx_func.sdc r]
 set port_clock [dict create]
 while {[gets $constraints line] >= 0} {
@@ -70,6 +70,8 @@ while {[gets $constraints line] >= 0} {
 }
 close $constraints
 if {[dict size $port_clock] == 0} { model_failed "no port budgets read from $view_dir/perak_dprx_func.sdc" }
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */perak_dprx]
+set_timing_derate -late  1.0 -cell_delay [get_lib_cells */perak_dprx]
 
 foreach clock [all_clocks] {
     if {[llength [get_property $clock sources]] > 0} { set_propagated_clock $clock }

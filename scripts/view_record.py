@@ -8,6 +8,7 @@ import os
 import re
 import sys
 from collections import defaultdict
+from itertools import zip_longest
 
 
 class RecordError(Exception):
@@ -488,6 +489,16 @@ def read_signoff(path):
     return worst, at_port
 
 
+def same_spef(first, second):
+    """Whether two SPEF files hold the same lines, the date line aside."""
+    with open_file(first) as one, open_file(second) as other:
+        for line_one, line_other in zip_longest(one, other):
+            if line_one != line_other and not (line_one or '').startswith('*DATE') \
+                    and not (line_other or '').startswith('*DATE'):
+                return False
+    return True
+
+
 # ============================================================================
 # Liberty
 # ============================================================================
@@ -546,13 +557,12 @@ def shift_hold(lib_path, port, shift, copy_path):
 CORNER_NAMES = {'ss': 'ss_100C_1v60', 'ff': 'ff_n40C_1v95'}
 
 # A model arc further than this from the flat time of its port is a fault.
-# The largest seen was 7 ps, and a model without the chip level's derate
-# was 0.25 ns off.
+# The largest seen was 7 ps, and a model whose delay arcs lacked the block's
+# derate was 0.25 ns off.
 ARC_TOLERANCE_NS = 0.020
 # Hold and minimum clock-to-output arcs are held to the same bound. On the
-# 1.0 views they came within 4 ps, and without the chip level's derate the
-# minimum clock-to-output arcs were 72 to 316 ps off. The hold arcs already
-# hold the block's derate and moved 2 ps.
+# 1.0 views they came within 4 ps, and without the block's derate the
+# minimum clock-to-output arcs were 72 to 316 ps off.
 MIN_ARC_TOLERANCE_NS = ARC_TOLERANCE_NS
 MODES = ['func', 'shift']
 ARC_GROUPS = [
@@ -741,12 +751,23 @@ def main():
                f'within {MIN_ARC_TOLERANCE_NS * 1000:.0f} ps; the port shown is the worst of its group.')
     out.append(table(header, arc_rows['min']))
 
+    # Parasitics of the views against sign-off's extraction
+    spef_faults = []
+    for corner in ['ss', 'ff']:
+        view_spef = os.path.join(args.views, f'perak_dprx_{corner}.spef')
+        signoff_spef = os.path.join(args.signoff, 'parasitics', f'{CORNER_NAMES[corner]}.spef')
+        if not same_spef(view_spef, signoff_spef):
+            spef_faults.append(f'{view_spef} differs from sign-off\'s {signoff_spef}')
+    faults += spef_faults
+    out.append(f'Parasitics: {2 - len(spef_faults)} of 2 SPEF views equal sign-off\'s extraction '
+               f'line for line, the date line aside.')
+
     # Worst slack by mode and corner
     rows = []
     for mode in MODES:
         for corner in ['ss', 'ff']:
             view_worst, _ = read_session(os.path.join(args.runs, f'flat_{mode}_{corner}.txt'))
-            cross_worst, _ = read_session(os.path.join(args.runs, f'spef_{mode}_{corner}.txt'))
+            cross_worst, _ = read_session(os.path.join(args.runs, f'layout_{mode}_{corner}.txt'))
             signoff_worst, _ = read_signoff(os.path.join(args.signoff, 'timing', mode, CORNER_NAMES[corner], 'sta.tsv'))
             for side, role in [('max', 'setup'), ('min', 'hold'), ('max', 'recovery'), ('min', 'removal'),
                                ('max', 'output_setup'), ('min', 'output_hold')]:
@@ -754,7 +775,7 @@ def main():
                     if role in ('setup', 'hold'):
                         raise RecordError(f'sign-off {mode} {corner} has no {role} slack')
                     continue
-                for name, source in (('views', view_worst), ('cross-check', cross_worst)):
+                for name, source in (('views', view_worst), ('layout extraction', cross_worst)):
                     if (side, role) not in source:
                         raise RecordError(f'{name} {mode} {corner} has no {role} slack')
                 signoff = signoff_worst[(side, role)]
@@ -764,8 +785,9 @@ def main():
                     faults.append(f'{mode} {corner} {role} slack {view:.3f} ns from the views')
                 rows.append([mode, corner, role.replace('_', ' '), f'{signoff:+.3f}', f'{view:+.3f}',
                              f'{view - signoff:+.3f}', f'{cross:+.3f}', f'{cross - signoff:+.3f}'])
-    out.append('Worst slack (ns): sign-off, views in a fresh session, and the views with sign-off\'s parasitics.')
-    out.append(table(['Mode', 'Corner', 'Check', 'Sign-off', 'Views', 'Difference', 'Sign-off RC', 'Difference'],
+    out.append('Worst slack (ns): sign-off, views in a fresh session, and the views with the layout\'s own '
+               'extraction in place of sign-off\'s.')
+    out.append(table(['Mode', 'Corner', 'Check', 'Sign-off', 'Views', 'Difference', 'Layout RC', 'Difference'],
                      rows))
 
     for fault in faults:

@@ -18,8 +18,8 @@ read_liberty $::env(VIEW_SRAM_LIB)
 read_verilog $view_dir/perak_dprx.v
 link_design perak_dprx
 
-# Sign-off's own parasitics can be given in place of the views' to tell
-# extraction from constraints.
+# Another extraction, such as the layout's own, can be given in place of the
+# views' to tell extraction from constraints.
 set spef_file $view_dir/perak_dprx_$corner.spef
 if {[info exists ::env(VIEW_SPEF)]} { set spef_file $::env(VIEW_SPEF) }
 read_spef $spef_file
