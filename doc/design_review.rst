@@ -381,3 +381,104 @@ review.
      - The marks are registered first (E1-6), and the sum is formed from
        registers.
      - Sign-off slack of the ECO level.
+
+5. Review of the compact outline (release 2.0)
+==============================================
+
+The plan of the compact outline (specification, Section 13.6) was reviewed
+against the requirements, the derivative's requirements and the plan alone,
+with the SRAM macro's LEF and Liberty and the kit's technology LEF, by
+working concrete cases through it. The findings and what was done about each
+are listed below. Severity is given as for the plan review. The figures of
+the covering runs are given in the run record of the compact outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2-1
+     - At a 212 um grid the band alone takes 75 clusters, and the strips and
+       edge channels about 32 more. With the five kinds of cell that the
+       release 1.1 patch used in each cluster, 1% of the cells cannot meet
+       the 150 um rule. The plan gave no count, pitch, metric or mix, and
+       put spare flops in the edge channels, far from any tap.
+     - serious
+     - The placed block holds about 85,000 cells, so 1% is about 850
+       spares. The pitch is derived as 176.8 um (the diagonal of a tile
+       within 125 um of its centre, 25 um left for legalization), and every
+       bin with free rows is covered, strips and channels too. The mix is
+       derived from the patch (gates, one inverter, one flop with reset).
+       Buffers and multiplexers, each under 5% of the patch, get none. A
+       cluster holds a flop only where a ``core_clk`` register lies within
+       150 um, and a gate otherwise.
+     - Floorplan check of the compact layout: cluster count, mix, share,
+       farthest logic cell, and the planted missing cluster.
+   * - C2-2
+     - The read data pins of a stream's four banks span 1,139 x 894 um, so
+       the bank mux lies 630 to 1,020 um from the farthest pin, not within
+       450 um. Each pin may drive only 27.56 fF.
+     - moderate
+     - The distance is restated. Each SRAM output drives a buffer placed at
+       its pin, as in release 1, and the path from the falling edge to the
+       read register is judged at ss by sign-off, on the typical SRAM model
+       derated by 10%.
+     - Sign-off slack and electrical checks of the compact level.
+   * - C2-3
+     - The east strip holds 73 wires at the plan's density and carries 83
+       and the core clock trunk. Gap 1 is 59.8 um against 60.6 um needed,
+       while the west strip and gap 2 have room to spare.
+     - moderate
+     - The widths are derived again from the wire counts: west 32, gap 1
+       62, gap 2 60, gap 3 42 and east 51.48 um.
+     - Floorplan check (strip widths against the plan). Global route
+       without overflow.
+   * - C2-4
+     - The trunk's length was given as 2,600 um, and no insertion estimate
+       was made for the new outline, while release 1.1 met the latest sink
+       by 12 ps.
+     - moderate
+     - The trunk as built climbs 920 um to the taps' mean height and runs
+       2,240 um west, with two inverter stations. The latest sink is judged
+       on estimated wires and on sign-off's parasitics.
+     - Clock report of the compact layout at ss, both extractions.
+   * - C2-5
+     - The drop was said to lie in the vias, while a met5 strap fed at its
+       ends drops 11.5 mV over the band's width, 0.8% at 1.60 V.
+     - moderate
+     - Sign-off feeds each net over the block's supply pins, its met5
+       straps, along their whole length. The estimate now adds the strap
+       for a chip that feeds the block at its edges, which stays within
+       3%.
+     - Sign-off IR drop of the compact level.
+   * - C2-6
+     - The plan gave no measure against crosstalk on clock, reset and scan
+       enable nets, which run beside dense buses in the strips, and release
+       1.1 had reset nets that a neighbour could move by 0.62 and 0.67 of
+       the supply.
+     - moderate
+     - The reset and scan enable trees limit a buffer's reach to 700 um
+       (resets) and 1,000 um (scan enable), and every stage log's crosstalk
+       warnings are read for these nets and the clocks against a third of
+       the supply. No shielding is drawn, because the layout tool has no
+       shielding command.
+     - Crosstalk reading of the compact layout.
+   * - C2-7
+     - The 6.9 um row rule does not put the SRAMs' met3 side pins on the
+       met3 grid: the north row's 16 side pins lie 0.05 um off their
+       tracks.
+     - moderate
+     - No change. The rule is the one that routed in release 1, and the
+       router reaches every SRAM pin off the track.
+     - Router and sign-off routing check without a marker.
+   * - C2-8
+     - Strip widths, the far-side write pin count (38 on the far edge and
+       10 on the side edge), the write clock pin's distance (about 385 um)
+       and the lane pin spans did not match the coordinates or the LEF.
+     - minor
+     - Corrected in Section 13.6.
+     - Floorplan check, which prints the strip widths.

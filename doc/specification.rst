@@ -1005,17 +1005,13 @@ logic in one band between them. The rows take 833 um of the height and
 The arrangement follows the macro's pin edges. In orientation R0 the read
 port has its data, clock and two address pins on the top edge, and five
 address pins and its select on the east edge. The write port has its data,
-mask and two address pins on the bottom edge between 80 and 296 um from the
-west corner, and seven address pins, its select, write enable and clock on
-the west edge within 185 um of the bottom. Two read address pins also lie on
-the bottom edge, 616 um from the west corner. The south row is placed in R0
-and the north row in MX, so that both rows turn their read data to the band.
-The bank mux and read register of each stream are then placed in the band
-beside its banks, within about 450 um of every read data pin. The macro
-drives its read data after the falling edge of its clock, so the wire and the
-bank mux have about 6 ns of the 12.5 ns period. The write
-side of each row faces its edge channel, where its wires run from the
-strips between the columns.
+mask and two address pins (38) on the bottom edge between 80 and 296 um from
+the west corner, and seven address pins, its select, write enable and clock
+(10) on the west edge within 185 um of the bottom. Two read address pins
+also lie on the bottom edge, 616 um from the west corner. The south row is
+placed in R0 and the north row in MX, so that both rows turn their read data
+to the band. The write side of each row faces its edge channel, where its
+wires run from the strips between the columns.
 
 Stream 0 takes the two western columns and stream 1 the two eastern ones.
 Bank b of a stream lies in the south row for b < 2 and in the west column of
@@ -1027,40 +1023,51 @@ between its columns. The bank positions are listed below.
 ==========  =========  ===========  ==============================
 Stream      Bank       Orientation  Lower left corner
 ==========  =========  ===========  ==============================
-0           0          R0           (60.26, 81.06) um
-0           1          MY           (803.16, 81.06) um
-0           2          MX           (60.26, 1392.06) um
-0           3          R180         (803.16, 1392.06) um
-1           0          R0           (1548.36, 81.06) um
-1           1          MY           (2271.48, 81.06) um
-1           2          MX           (1548.36, 1392.06) um
-1           3          R180         (2271.48, 1392.06) um
+0           0          R0           (52.44, 81.06) um
+0           1          MY           (797.64, 81.06) um
+0           2          MX           (52.44, 1392.06) um
+0           3          R180         (797.64, 1392.06) um
+1           0          R0           (1540.54, 81.06) um
+1           1          MY           (2265.50, 81.06) um
+1           2          MX           (1540.54, 1392.06) um
+1           3          R180         (2265.50, 1392.06) um
 ==========  =========  ===========  ==============================
+
+The bank mux and read register of each stream are placed in the band
+between its four banks, whose read data pins span 1,139 x 894 um, so that
+the farthest pin lies 630 to 1,020 um from the register. The macro drives
+its read data after the falling edge of its clock, so the buffered wire and
+the bank mux have about 6 ns of the 12.5 ns period. Each read data pin may
+drive only 27.56 fF, so each drives a buffer placed at the pin, as in
+release 1. The path is judged at ss by sign-off on the SRAM's typical model
+with a 10% derate, so its figures are estimates.
 
 13.6.3 Strips and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 247.48 um of width that the columns leave is shared among the west
 strip, three gaps and the east strip by the wires that each carries through
-a row. A bank has 48 write pins and 7 read address pins on its far side. The
+a row. A bank has 48 write pins and 7 read address pins on its far half. The
 outer strips carry one bank's write pins, the middle gap two banks' write
 pins, and the other gaps two banks' read address pins, the APB or test pins
 in the south row and a pixel port in the north row. The east strip also
-carries the south-east corner's pins to the band. Vertical wires in a strip
-use met2 and met4, about 3.2 tracks a micron less the met4 straps, and each
-strip is sized for about 1.6 wires a micron. The widths between SRAM edges
-are given below. Each includes the SRAM halo of 10 um on each side.
+carries the south-east corner's pins and the core clock trunk. Vertical
+wires in a strip use met2 and met4, about 3.2 tracks a micron less the met4
+straps, and each strip is sized for about 1.6 wires a micron. The widths
+between SRAM edges, as placed on the site grid, are given below. Each
+includes the SRAM halo of 10 um on each side.
 
 ==============  ========  ==============================================
 Strip           Width     Wires through the row
 ==============  ========  ==============================================
-West            40.00 um  48 write (bank 0 or 2 of stream 0)
-Gap 1           60.00 um  14 read address, 83 APB (south), 21 pix0
+West            32.20 um  48 write (bank 0 or 2 of stream 0)
+Gap 1           62.10 um  14 read address, 83 APB (south), 21 pix0
                           (north)
-Gap 2           62.00 um  96 write (two banks)
-Gap 3           40.00 um  14 read address, 47 test (south), 21 pix1
+Gap 2           59.80 um  96 write (two banks)
+Gap 3           41.86 um  14 read address, 47 test (south), 21 pix1
                           (north)
-East            45.48 um  48 write, 35 corner pins (south)
+East            51.52 um  48 write, 35 corner pins and the core clock
+                          trunk (south)
 ==============  ========  ==============================================
 
 Each edge channel is 60 um high before its row is moved to the routing grid
@@ -1076,19 +1083,19 @@ channels, so that the placer leaves them to wires and repair buffers.
 ~~~~~~~~~~~
 
 The pins keep release 1's edges and layers. The west edge holds the four
-lanes beside the band only, one quarter of the band's height each, lane A0
-at the north end. The pixel ports and the APB and test ports stand at the
-mouths of the gaps that lead to the band, so that their wires run straight
-through a row. The pin groups are given below.
+lanes beside the band only, in four stretches of 183.6 um with 40 um
+between them, lane A0 at the north end. The pixel ports and the APB and
+test ports stand at the mouths of the gaps that lead to the band, so that
+their wires run straight through a row. The pin groups are given below.
 
 =====================================  =========================================
 Pins                                   Edge and span
 =====================================  =========================================
 lane_a0, lane_a1, lane_b0, lane_b1     west, 517.60 to 1,372.06 um, A0 north
-pix0_*                                 north, 743.26 to 803.26 um (gap 1)
-pix1_*                                 north, 2,221.47 to 2,281.47 um (gap 3)
-apb_*, pclk, presetn                   south, 723.26 to 823.26 um (gap 1)
-scan_*                                 south, 2,221.47 to 2,281.47 um (gap 3)
+pix0_*                                 north, 736.59 to 796.59 um (gap 1)
+pix1_*                                 north, 2,214.57 to 2,274.57 um (gap 3)
+apb_*, pclk, presetn                   south, 716.59 to 816.59 um (gap 1)
+scan_*                                 south, 2,214.57 to 2,274.57 um (gap 3)
 core_clk, core_rst_n, freq_*           south, 2,900.16 to 2,980.16 um
 =====================================  =========================================
 
@@ -1100,20 +1107,27 @@ every 54.28 um, and met5 straps of 3.2 um every 40.8 um, which cross every
 SRAM's ``vccd1`` and ``vssd1`` rings and are the supply pins. The SRAM grid
 covers all four orientations. The static drop is estimated from the logic's
 power of release 1.1 (about 133 mW without the SRAMs) spread over the band,
-2.75e-8 A/um2. A met1 rail between two met4 straps then drops about 7 uV, and
-a met4 strap between two met5 straps about 9 uV, so that the drop lies in the
-vias and is far below the 3% per rail of Section 1.1. Sign-off judges it
-with 5 mW for each active SRAM.
+2.75e-8 A/um2. A met1 rail between two met4 straps then drops about 7 uV,
+and a met4 strap between two met5 straps about 9 uV. Sign-off feeds each
+net over the met5 straps along their whole length, so that little more
+adds to these. A chip that feeds the block only at the straps' ends adds
+the strap itself, about 11.5 mV over the band's width and 3.7 mV across an
+SRAM row, together about 1% of 1.60 V, within the 3% per rail of Section
+1.1. Sign-off judges the drop with 5 mW for each active SRAM.
 
 13.6.6 Clock, reset and scan-enable trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` enters at the south-east corner. Its mux, root and trunk are
-those of Section 13.5, but the trunk climbs the east strip from the mux to
-the mean height of the taps and runs west along the band. The trunk is then
-about 2,600 um long. The taps and the tree below them are those of release
-1. The write port clock pin of each SRAM lies on its far side, about 450 um
-from the nearest register, so it is driven by a ``clkbuf_16``.
+those of Section 13.5, but the trunk climbs the east strip from the mux by
+about 920 um to the mean height of the taps and runs about 2,240 um west
+along the band to the westernmost tap, with an inverter station every
+1,200 um. The taps and the tree below them are those of release 1. The write
+port clock pin of each SRAM lies on its far side, about 385 um from the
+band's nearest register, so it is driven by a ``clkbuf_16``. After the tree,
+clock drivers are sized, and a leaf that cannot grow is copied for a gate,
+until every clock gate and register clock pin sees at most 0.135 ns at tt on
+estimated wires.
 
 The lane clock muxes stand at the west edge beside their pins, and each lane
 tree covers its front end and the write side of its elastic buffer. The
@@ -1121,28 +1135,51 @@ tree covers its front end and the write side of its elastic buffer. The
 gap to the APB registers. ``scan_clk`` is balanced to the six muxes as in
 release 1.
 
-Each synchronized reset (the core reset, the four lane resets and the
-synchronized ``presetn``) and ``scan_en`` is built as a buffer tree from its
-source after placement, before the clock trees. Its sinks are clustered by
-place, a leaf buffer drives one cluster, and each level above drives the
-buffers of the level below from the centre of their group. The depth grows
-with the logarithm of the sink count, and the tree's nets are kept from
-later repair. The project's tree report gives each tree's depth in buffers,
-its worst slew and its earliest and latest arrival at ss, and fails on a
-serial chain.
+Each synchronized reset (the core reset, the four lane resets, the elastic
+buffers' read and write side resets and the synchronized ``presetn``) and
+``scan_en`` is built as a buffer tree from its source after placement,
+before the clock trees. Earlier repair buffers on these nets are removed.
+The sinks are split in halves by place until a leaf holds at most 24 sinks
+within 200 um, a leaf buffer drives one leaf, and each buffer above drives
+four below it from the centre of their group. A load beyond 700 um of its
+driver (1,000 um for ``scan_en``) gets a repeater, which keeps each stage's
+wire short against coupling. Cells are sized until every load sees at most
+0.35 ns at ss, and the tree's nets are kept from later repair. The project's
+tree report gives each tree's depth in buffers, its worst slew and its
+earliest and latest arrival at ss, and fails on a depth over 12 or a slew
+over 0.5 ns.
 
 13.6.7 Spare cells
 ~~~~~~~~~~~~~~~~~~
 
 Spare cells for a later metal-only change make up about 1% of the placed
-standard cells, taps, fill and decap aside. They stand in clusters on a grid
-over the band, the strips and the edge channels, so that every logic cell
-has a cluster within 150 um. The mix follows the cells that the release 1.1
-patch needed. The clusters are created after global placement with their
-inputs tied, the gates are kept from repair, and the flops are left to the
-tree builder. They add no port and no scan chain entry. A metal-only change
-connects a spare by cutting its tie connections and routing its inputs and
-output on met1 to met4, with the base layers unchanged.
+standard cells, taps, fill and decap aside, which in the compact layout is
+about 850 cells. They stand in clusters on a grid over every part of the
+core with rows (the band, the strips and the edge channels), so that every
+logic cell has a cluster within 150 um. A tile of the grid is at most
+176.8 um on a side, so that no point of it lies more than 125 um from its
+centre, and the other 25 um are left for legalization. A tile whose logic
+still lies beyond that reach gets a cluster of its own.
+
+The mix follows the cells that the release 1.1 patch needed: 626 gates, 64
+inverters, 12 buffers, no multiplexer and 224 flops. Each cluster holds
+gates (``a22o_1``, ``a21oi_1``, ``nand2_1``, ``a22oi_1``, ``a221oi_1``,
+``o21ai_0`` and ``nor2_1`` in turn), one ``inv_2``, one ``dfrtp_1`` and a
+``conb_1`` tie. Buffers, under 5% of the patch, get none. A cluster without
+a ``core_clk`` register within 150 um takes a gate in place of its flop.
+
+The clusters are created after global placement, after the scan chains are
+stitched. Every input is tied to the cluster's tie, so that a spare flop is
+held in reset, and a spare flop's clock pin joins the free ``core_clk`` net
+of the nearest register, so that the tree builder gives it a leaf. The
+gates and ties are kept from repair, and the flops are left free for the
+tree builder. They add no port and no scan chain entry.
+
+A metal-only change connects a spare by moving its inputs from the tie to
+the signal nets (an unused input to its non-controlling value, the tie's
+high output serving inputs that must be high), connecting its output to the
+load, and routing the changed nets on met1 to met4. No cell moves, so the
+base layers stay unchanged.
 
 14. Verification
 ================

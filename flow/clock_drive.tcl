@@ -24,6 +24,7 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -33,22 +34,40 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # In the compact outline the tree stage left the lane B0 entry gates at
 # 0.309 ns at tt, against the 0.150 ns that clock gate pins may see.
-#
-# One clkbuf_16 leaf drives the ten entry gates of an elastic buffer over
-# about 300 um, so a gate is moved to a copy of that leaf in each pass, until
-# no pin is over the target.
-set resized [dict create]
-for {set pass 1} {$pass <= $clock_drive_passes} {incr pass} {
-    set changed [size_clock_drivers -slew_scene func_tt -insertion_scene func_ss \
-        -slew_limit $clock_drive_slew_target -insertion_limit $core_insertion_limit -clone 1 -registers 1]
-    foreach lane {lane_a0_clk lane_a1_clk lane_b0_clk lane_b1_clk} {
-        set changed [dict merge $changed [size_clock_drivers -slew_scene func_tt -insertion_scene func_ss \
-            -clock $lane -slew_limit $clock_drive_slew_target -insertion_limit $lane_insertion_limit -clone 1]]
-    }
-    puts "clock drive: pass $pass, [dict size $changed] drivers resized or added"
-    if {[dict size $changed] == 0} { break }
-    set resized [dict merge $resized $changed]
+set resized [size_clock_drivers -slew_scene func_tt -insertion_scene func_ss \
+    -slew_limit $clock_drive_slew_target -insertion_limit $core_insertion_limit -registers 1]
+foreach lane {lane_a0_clk lane_a1_clk lane_b0_clk lane_b1_clk} {
+    set resized [dict merge $resized [size_clock_drivers -slew_scene func_tt -insertion_scene func_ss \
+        -clock $lane -slew_limit $clock_drive_slew_target -insertion_limit $lane_insertion_limit]]
 }
+
+# One clkbuf_16 leaf drives the ten entry gates of an elastic buffer over
+# about 300 um, and sizing cannot help it. Each gate still over the target
+# gets a copy of its leaf buffer of its own, fed from the same net.
+estimate_parasitics -placement
+set copies 0
+foreach iterm [clock_gate_pins] {
+    if {[scene_slew [iterm_pin $iterm] func_tt] <= $clock_drive_slew_target} { continue }
+    set driver [pin_driver $iterm]
+    if {$driver eq "NULL" || ![is_clock_repeater [$driver getMaster]]} { continue }
+    set name clock_drive_[string map {. _ [ _ ] {} \\ {}} [[$iterm getInst] getName]]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    foreach output [$copy getITerms] {
+        if {[$output isOutputSignal]} { $output connect $net }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    set gate_box [[$iterm getInst] getBBox]
+    $copy setLocation [$gate_box xMin] [$gate_box yMin]
+    $copy setOrient [$driver getOrient]
+    $copy setPlacementStatus PLACED
+    dict set resized $name [list "" [[$driver getMaster] getName]]
+    incr copies
+}
+puts "clock drive: $copies leaf copies for clock gates"
 puts "clock drive: [dict size $resized] drivers resized or added"
 
 global_connect

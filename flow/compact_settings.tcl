@@ -71,13 +71,13 @@ set core_trunk_rise_first 1
 # pin sees at most this at tt on estimated wires, 15 ps short of the target
 # for the routed wires.
 set clock_drive_slew_target 0.135
-set clock_drive_passes    12
 set route_global_start_stage clock_drive
 
 # An SRAM's clock pin of the write port lies at its far side, in the edge
 # channel or a strip, about 450 um from the nearest register. A clkbuf_8
 # there gave the pin 0.735 ns of slew at ss and made it the latest sink.
 set sram_clock_buffer  sky130_fd_sc_hd__clkbuf_16
+set sram_clock_far_reach 250.0
 
 # ============================================================================
 # Reset and scan enable trees
@@ -92,3 +92,12 @@ set cts_start_stage   signal_trees
 
 source [file join [file dirname [info script]] spare_settings.tcl]
 set place_detail_start_stage spare_cells
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The read data buffers of each south bank stand in one row in front of its
+# pins, and their wires turn along it. One gcell edge there stayed a track
+# over at 0.35 on met1 (stream 1, bank 0, at 1,980 um by 552 um).
+set route_layer_adjustments {met1 0.30 met2 0.05 met3 0.0 met4 0.0}

@@ -294,10 +294,19 @@ foreach iterm $sram_clocks {
     # beside the register drives the long wire alone. It is fed from the net
     # ahead of the register's leaf buffer, since from the leaf net it came
     # 0.4 ns after the registers.
+    #
+    # A pin further than sram_clock_far_reach from its register is fed one
+    # level higher again. In the compact outline the write port clock pins lie
+    # about 385 um beyond the band, and fed from the net ahead of the leaf the
+    # latest of them reached 4.09 ns at ss against the 4.0 ns target.
+    set levels [expr {$best_distance > $sram_clock_far_reach * $dbu ? 2 : 1}]
     set leaf_net [[$best findITerm CLK] getNet]
-    foreach iterm_driver [$leaf_net getITerms] {
-        if {[$iterm_driver isOutputSignal] && [is_clock_repeater [[$iterm_driver getInst] getMaster]]} {
-            set leaf_net [[[$iterm_driver getInst] findITerm A] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+        foreach iterm_driver [$leaf_net getITerms] {
+            if {[$iterm_driver isOutputSignal] && [is_clock_repeater [[$iterm_driver getInst] getMaster]]} {
+                set leaf_net [[[$iterm_driver getInst] findITerm A] getNet]
+                break
+            }
         }
     }
     set flop_box [$best getBBox]

@@ -288,6 +288,10 @@ set scan_pad_buffer      sky130_fd_sc_hd__clkbuf_4
 set scan_pad_delay       0.25
 set scan_pad_rounds      4
 
+# An SRAM clock pin further than this from its nearest register is fed a
+# level higher in the tree.
+set sram_clock_far_reach 10000.0
+
 # Buffer placed at every SRAM output pin
 set sram_output_buffer   sky130_fd_sc_hd__buf_4
 

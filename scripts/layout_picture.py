@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd png=FILE
-#                [-rd width=PIXELS] [-rd start=DEF]
+#                [-rd width=PIXELS] [-rd start=DEF] [-rd mark=REGEX]
+#                [-rd congestion=REPORT]
 #
 # With start, the cells that the DEF holds and the start DEF does not (an
-# ECO's cells) are marked in red.
+# ECO's cells) are marked in red, and with mark the cells whose names match.
+# With congestion, the global router's congestion boxes are drawn in orange.
 
 import os
 import re
@@ -98,13 +100,16 @@ def components(path):
     return placed
 
 
-if start_file:
-    start_names = set(components(start_file))
+mark_pattern = re.compile(globals().get("mark", "")) if globals().get("mark") else None
+if start_file or mark_pattern:
+    start_names = set(components(start_file)) if start_file else set()
     marked = 0
     eco_layer = layout.layer(db.LayerInfo(1000, 0, "ECO"))
     top = layout.top_cell()
     for name, (master, x, y) in components(def_file).items():
-        if name in start_names:
+        if start_file and name in start_names:
+            continue
+        if mark_pattern and not mark_pattern.search(name):
             continue
         cell = layout.cell(master)
         size = cell.dbbox() if cell is not None else db.DBox(0, 0, 1, 1)
@@ -124,7 +129,31 @@ if start_file:
             node.dither_pattern = 0
             view.set_layer_properties(iterator, node)
         iterator.next()
-    print(f"layout_picture.py: {marked} cells new since {start_file} marked")
+    print(f"layout_picture.py: {marked} cells marked")
+
+# Congestion boxes of the global router's report
+congestion_file = globals().get("congestion", "")
+if congestion_file:
+    boxes = 0
+    hot_layer = layout.layer(db.LayerInfo(1001, 0, "CONGESTION"))
+    top = layout.top_cell()
+    for match in re.finditer(r'bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)', open(congestion_file).read()):
+        x0, y0, x1, y1 = (float(value) for value in match.groups())
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        top.shapes(hot_layer).insert(db.DBox(cx - 12, cy - 12, cx + 12, cy + 12))
+        boxes += 1
+    view.add_missing_layers()
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        if node.layer_index() == hot_layer:
+            node.visible = True
+            node.fill_color = 0xff8000
+            node.frame_color = 0xc05000
+            node.dither_pattern = 0
+            view.set_layer_properties(iterator, node)
+        iterator.next()
+    print(f"layout_picture.py: {boxes} congestion boxes drawn")
 
 bbox = layout.top_cell().dbbox()
 view.zoom_box(bbox)
