@@ -44,6 +44,7 @@ tree_report:
 	$(call run_tree_report,$(LAYOUT_DIR),$(TREE_DATABASE),$(TREE_SPEF)) || status=1; \
 	cat $(LAYOUT_DIR)/tree_report_$(TREE_STAGE_NAME).rpt 2>/dev/null \
 	    || tail -n 20 $(LAYOUT_DIR)/tree_report_$(TREE_STAGE_NAME).log; \
+	grep -h '^tree report:' $(LAYOUT_DIR)/tree_report_$(TREE_STAGE_NAME).log || status=1; \
 	exit $$status
 
 # A copy of the database gets a serial chain ahead of the core reset tree.

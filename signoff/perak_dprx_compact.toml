@@ -162,5 +162,5 @@ needs   = ["build/compact/layout/final.def", "build/compact/layout/scan_swap.def
 name    = "serial_reset_chain"
 build   = "make layout_fault FAULT=tests/faults/serial_reset_chain.tcl LAYOUT_DIR=build/compact/layout FAULT_STAGE=final LAYOUT_SETTINGS=flow/compact_settings.tcl"
 command = "make -o build/compact/layout/final.odb tree_report LAYOUT_DIR=build/compact/layout TREE_DATABASE=build/compact/layout/final.odb TREE_SETTINGS=flow/compact_settings.tcl"
-says    = "reset_core"
+says    = "trees miss their limits"
 needs   = ["build/compact/layout/final.odb"]
