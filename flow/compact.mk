@@ -170,8 +170,11 @@ compact_floorplan_check: $(COMPACT_LAYOUT)/spare_cells.odb
 
 # The view rules of release 1.0, on the compact layout and the parasitics and
 # reports of its sign-off run, which is made first when it is missing.
+# The APB and test pins stand under gaps 1 and 3 (specification, Section
+# 13.6.4), at 24% to 27% and 73% to 75% of the width.
 COMPACT_VIEW_ARGS = LAYOUT_DIR=$(COMPACT_LAYOUT) VIEW_SIGNOFF=$(COMPACT_SIGNOFF) \
-                    LAYOUT_SETTINGS=$(COMPACT_SETTINGS) $(COMPACT_OLD)
+                    LAYOUT_SETTINGS=$(COMPACT_SETTINGS) $(COMPACT_OLD) \
+                    VIEW_PIN_SPANS="--pin-span apb 0.22 0.29 --pin-span scan 0.72 0.77"
 
 $(COMPACT_SIGNOFF)/report.json: | $(COMPACT_LAYOUT)/final.gds
 	signoff run $(COMPACT_CONFIG)

@@ -148,7 +148,10 @@ $(VIEW_RECORD_DIR)/layout_%.txt: scripts/view_timing.tcl $(VIEW_FILES)
 $(VIEW_RECORD_DIR)/model_%.txt: scripts/view_model.tcl $(VIEW_FILES)
 	$(call view_timer,$@,VIEW_CORNER=$* VIEW_CELL_LIB=$(VIEW_CELL_LIB_$*),scripts/view_model.tcl)
 
-view_record_args = --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
+# A level with its own pin spans names them: --pin-span GROUP LOW HIGH
+VIEW_PIN_SPANS =
+
+view_record_args = $(VIEW_PIN_SPANS) --views $(VIEW_DIR) --def $(LAYOUT_DIR)/final.def \
     --signoff $(VIEW_SIGNOFF) --runs $(VIEW_RECORD_DIR)
 
 view_record: $(VIEW_RECORD_INPUTS) $(LAYOUT_DIR)/final.def scripts/view_record.py

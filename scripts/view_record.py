@@ -650,6 +650,8 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description='Compare the hand-off views with the layout and sign-off.')
+    parser.add_argument('--pin-span', nargs=3, action='append', default=[], metavar=('GROUP', 'LOW', 'HIGH'),
+                        help="a level's own span of a pin group, as shares of the die side")
     parser.add_argument('--views')
     parser.add_argument('--def', dest='def_file')
     parser.add_argument('--signoff')
@@ -664,6 +666,12 @@ def main():
     parser.add_argument('--shift-hold', nargs=4, metavar=('PORT', 'NS', 'LIB', 'COPY'),
                         help='write a copy of LIB with the hold arcs of PORT moved by NS, and stop')
     args = parser.parse_args()
+    spans = {group: (float(low), float(high)) for group, low, high in args.pin_span}
+    unknown = set(spans) - {entry[0] for entry in PIN_GROUPS}
+    if unknown:
+        parser.error(f'no pin group named {", ".join(sorted(unknown))}')
+    PIN_GROUPS[:] = [(label, pattern, edge, layer, *spans.get(label, (low, high)))
+                     for label, pattern, edge, layer, low, high in PIN_GROUPS]
 
     if args.shift_hold:
         port, shift, lib_path, copy_path = args.shift_hold
