@@ -554,3 +554,137 @@ CLEAR_COUNTERS loses what was counted between the snapshot that the read
 returned and the clear, up to 64 ``pclk`` cycles before the read and three
 after the commit, and a clear also zeroes every other counter and FLAGS.
 
+
+13. Release 2.0, compact outline
+================================
+
+Release 2.0 is the function of release 1.1 in a smaller outline, laid out
+from synthesis (design specification, Section 13.6, and the run record of
+the compact outline). Ports, registers, modes, resets, test entry, the
+grid's layers and pitches, the port budgets and the views' kinds are those
+of the sections above and of Section 12. The block as built is described
+below, with the differences that a chip team sees.
+
+13.1 Outline and pins
+---------------------
+
+The outline and the pin groups are given below. Every pin keeps its layer
+(met3 on the west edge, met2 on the north and south edges), and the east
+edge still has none.
+
+================================  ===========================================
+Item                              Release 2.0
+================================  ===========================================
+Die                               3,020.16 x 1,887.60 um (5.701 mm2)
+Core                              2,979.88 x 1,844.16 um, origin at
+                                  (20.24, 21.76) um
+SRAMs                             two rows of four along the south and north
+                                  core edges (specification, Section 13.6.2)
+Lane pins                         west, 517.60 to 1,372.06 um, A0 north
+pix0 and pix1                     north, 736.59 to 796.59 um and 2,214.57 to
+                                  2,274.57 um
+APB, pclk, presetn                south, 716.59 to 816.59 um
+Test port                         south, 2,214.57 to 2,274.57 um
+core_clk, core_rst_n, freq_*      south, 2,900.16 to 2,980.16 um
+================================  ===========================================
+
+The exact coordinates of every pin are those of the LEF view. The band
+between the SRAM rows holds all the logic, so the chip may route over the
+SRAMs only on met5, as in Section 9.
+
+13.2 Power
+----------
+
+The grid is that of Section 3.1 over the compact core: met5 straps of 3.2 um
+every 40.8 um are the supply pins, above met4 straps every 54.28 um. The
+block's own static drop, with the supplies fed along every met5 strap, is
+given in the run record of the compact outline (Section 3). A chip that
+feeds the block only at the ends of its met5 straps adds the drop along the
+straps, estimated at about 1% of 1.60 V (specification, Section 13.6.5).
+
+13.3 Reset and scan enable trees
+--------------------------------
+
+Each synchronized reset and ``scan_en`` is distributed by a buffer tree
+built from its source, in place of repair buffers. The trees' cells and nets
+are named ``tree_<name>_*`` and are kept from later repair, so a metal-only
+change must not resize them. Their depth, slew and arrivals at ss are given
+by the tree report (``make compact_tree_report``) and in the run record.
+
+13.4 Spare cells
+----------------
+
+The block carries spare cells for metal-only changes in clusters on a grid
+over every part of the core with rows. The figures of the release 2.0
+layout are given below.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Clusters                    176 (119 on the grid, 57 added for reach)
+Grid pitch                  175.3 um by 167.7 um (at most 176.8 um)
+Reach                       every logic cell within 150 um of a cluster
+                            (farthest 127.5 um in the routed layout)
+Cluster contents            3 gates, 1 ``inv_2``, 1 ``dfrtp_1`` and a
+                            ``conb_1`` tie; 82 clusters with no
+                            ``core_clk`` register within 150 um hold a
+                            fourth gate in place of the flop
+Spares                      880 cells (1.04% of the routed layout's
+                            logic cells), 94 of them flops
+==========================  ==========================================
+
+Gates are taken in turn from ``a22o_1``, ``a21oi_1``, ``nand2_1``,
+``a22oi_1``, ``a221oi_1``, ``o21ai_0`` and ``nor2_1``. Cells are named
+``spare_<cluster>_<n>`` and the tie ``spare_<cluster>_tie``, and
+``build/compact/layout/spare_cells.rpt`` gives each cluster's centre and
+cells. Every spare input is tied to the cluster's tie net
+``spare_<cluster>_low``, so a spare flop is held in reset. A spare flop's
+clock pin is on a ``core_clk`` leaf. Gates, inverters and ties are kept from
+repair, and flops are not, because the tree builder must be free to
+connect them.
+
+A spare is connected as follows:
+
+1. Choose the nearest cluster with a cell of the needed function.
+2. Clear its dont_touch, since a dont_touch cell refuses new connections.
+3. Move its inputs from ``spare_<cluster>_low`` to the signal nets, and tie
+   each unused input to its non-controlling value. The tie's high output
+   serves inputs that must be high, and ``RESET_B`` of a flop that needs no
+   reset.
+4. Connect its output to the load net, and set dont_touch again.
+5. Route the changed nets incrementally on met1 to met4. No cell moves, so
+   the base layers stay as they are.
+
+13.5 Views
+----------
+
+The views are those of Section 10, built from the compact layout and its
+sign-off run in ``build/compact/views`` by ``make`` (or ``make
+compact_views``), with their record in ``build/compact/view_record``. Each
+rests on the extraction of Section 10.4.
+
+13.6 Differences from release 1.1
+---------------------------------
+
+The differences are listed below. Figures are from the whole sign-off run
+of the compact level in the release 2.0 clone, and clock figures from the
+project's clock report on sign-off's extracted wires there.
+
+================================  ===========================================
+Item                              Release 2.0 (release 1.1)
+================================  ===========================================
+Die                               5,700,854 um2 (7,128,577 um2)
+Scan chains                       core chains of 974 and 975 flops, lane
+                                  chains 691, chain 21 (pclk) 621
+core_clk on extracted wires, ss   mean 3.699 ns, latest 3.969 ns, skew
+                                  0.692 ns (3.659, 3.845, 0.349)
+Lane clocks, latest, ss           2.419 to 2.727 ns, skew at most 0.160 ns
+Clock pins at tt                  gate 114 ps and register 114 ps (145 and
+                                  133 ps)
+Setup and hold, func              +0.433 / +0.469 ns at ss, +4.360 / +0.089
+                                  ns at ff (+0.661 / +0.280, +4.329 /
+                                  +0.053)
+Recovery, func, ss                +7.496 ns (+2.424 ns)
+Power, typical corner             174.2 mW (172.6 mW, estimates)
+Static IR drop                    0.052% (0.052%)
+================================  ===========================================

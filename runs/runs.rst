@@ -36,6 +36,12 @@ eco1 b666a6f    ECO 1         GDS           +0.357   0.000    +0.063    n/a    n
 eco1 f57939d    ECO 1         GDS           +0.394   0.000    +0.063    n/a    n/a    992,795
 eco1 9027c4d    ECO 1         GDS           +0.258   0.000    +0.063    n/a    n/a    992,763
 eco1 bc5474b    ECO 1         GDS           +0.273   0.000    +0.063    n/a    0      992,811
+compact 1       release 1.1   GDS           +0.581   0.000    +0.092    0      0      1,006,909
+compact 5       release 1.1   global route  +1.136   0.000    +0.100    1      n/a    1,013,313
+compact 6       release 1.1   GDS           +0.818   0.000    n/a       0      n/a    n/a
+compact 7       release 1.1   GDS           +0.917   0.000    +0.125    0      n/a    n/a
+compact 10      release 1.1   global route  n/a      n/a      n/a       1      n/a    1,020,519
+compact 11      release 1.1   GDS           +0.399   0.000    +0.090    0      0      1,021,868
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -58,3 +64,11 @@ global-route overflow of their own. The first ECO trial, with its new cells at t
 mean places, stopped in detailed routing with 1,763 violations and is not
 listed. The row of bc5474b gives the whole run of the release 1.1
 clone at e3226c3, whose scripts build the same ECO layout.
+
+The runs named compact are the trials of the compact outline of release 2.0
+(``compact.rst``, Section 2), each in a build folder of its own from the
+floorplan on, with release 1.1's synthesized netlist. Trials 2, 3, 8 and 9
+were read for their clock and crosstalk figures alone, and their folders
+were not kept. The figures left as n/a were not kept either. Trial 11's
+scripts are those of release 2.0, and its DRC count is that of the release
+clone's whole run, which built the same DEF.

@@ -14,6 +14,21 @@ perak_dprx,setup_slack_ns,0.973585
 perak_dprx,synth_cells,63413
 perak_dprx,timed_endpoints,86204
 perak_dprx,wire_length_um,4.04421e+06
+perak_dprx_compact,bench_cycles,24323
+perak_dprx_compact,bench_pixels_per_cycle,1
+perak_dprx_compact,cell_area_um2,1.02187e+06
+perak_dprx_compact,core_area_um2,5.49538e+06
+perak_dprx_compact,die_area_um2,5.70085e+06
+perak_dprx_compact,excepted_endpoints,2458
+perak_dprx_compact,exceptions,21
+perak_dprx_compact,hold_slack_ns,0.089404
+perak_dprx_compact,max_delays_ns,12
+perak_dprx_compact,period_ns,12.5
+perak_dprx_compact,power_mw,174.232
+perak_dprx_compact,setup_slack_ns,0.432621
+perak_dprx_compact,synth_cells,63419
+perak_dprx_compact,timed_endpoints,87274
+perak_dprx_compact,wire_length_um,4.45434e+06
 perak_dprx_eco1,bench_cycles,24323
 perak_dprx_eco1,bench_pixels_per_cycle,1
 perak_dprx_eco1,cell_area_um2,992811
