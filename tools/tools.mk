@@ -57,3 +57,14 @@ EQUIVALENCE = EQUIV_TOP=$(TOP) \
               EQUIV_WALL_S=$(EQUIVALENCE_WALL_S) \
               EB_DEPTH=$(EB_DEPTH) \
               tclsh tools/equiv.tcl $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR) $(SYNTHESIS_DIR)/stages $(RTL_FILES)
+
+# ============================================================================
+# Spare cell patch
+# ============================================================================
+
+# Maps a patch module onto the spare cells' functions alone:
+# $(call map_patch,MODULE.v,BARRED.txt,OUT.v)
+PATCH_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+map_patch = PATCH_LIB=$(PATCH_LIB) PATCH_RTL=$(1) PATCH_BARRED=$(2) PATCH_OUT=$(3) \
+            gatesyn tools/patch_synth.tcl
