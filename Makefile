@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/eco1.mk
 -include flow/compact.mk
+-include flow/eco2.mk
 include scripts/checks.mk
 include scripts/trees.mk
 

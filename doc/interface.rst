@@ -54,7 +54,8 @@ sync and that first frame no vertical sync ahead of it. The timing then
 runs on, also while both paths are down, and follows the frame phase of the
 reference path, which is taken again at each vertical blank (Section 9.5 of
 the specification). A line without a complete copy, and every line while
-both paths are down, is shown with normal DE and sync and RGB 0.
+both paths are down, is shown with normal DE and sync and RGB 0. From
+release 2.1 on, so is a line with a complete copy but none that passed.
 
 1.3 Frequency word, core clock and reset
 ----------------------------------------
@@ -137,7 +138,9 @@ read 0 and ignore writes.
 =======  ==============  =====  ============  ===================================
 Offset   Name            Type   Reset         Content
 =======  ==============  =====  ============  ===================================
-0x000    ID              RO     0x50440101    block identifier and version 1.1
+0x000    ID              RO     0x50440102    block identifier 0x5044 (31:16),
+                                              function version 1.2 (major
+                                              15:8, minor 7:0)
 0x004    CONTROL         RW     0x00000006    bit 0 PRIMARY (0 path A, 1 path B),
                                               bit 1 PATH_A_ENABLE, bit 2
                                               PATH_B_ENABLE
@@ -148,9 +151,11 @@ Offset   Name            Type   Reset         Content
 0x020    CRC_FAIL_A      core   0x00000000    path A copies failing CRC, stream 0
                                               bits 15:0, stream 1 bits 31:16
 0x024    CRC_FAIL_B      core   0x00000000    path B, as CRC_FAIL_A
-0x028    LINE_ERROR      core   0x00000000    lines shown from a failing copy,
-                                              stream 0 15:0, stream 1 31:16
-0x02C    UNDERFLOW       core   0x00000000    lines shown black, as LINE_ERROR
+0x028    LINE_ERROR      core   0x00000000    lines with a complete copy and
+                                              none passing, stream 0 15:0,
+                                              stream 1 31:16
+0x02C    UNDERFLOW       core   0x00000000    lines without a complete copy,
+                                              as LINE_ERROR
 0x030    RS_CORRECTED    core   0x00000000    corrected codewords, path A 15:0,
                                               path B 31:16
 0x034    PACKET_DROPPED  core   0x00000000    dropped packets, as RS_CORRECTED
@@ -170,9 +175,27 @@ domain. The counters are 16 bits and stop at 0xFFFF. FREQ_WORD reads as
 0x25555555 (626,349,397) after ``core_rst_n``. The symbol error counts are
 taken as the specification, Section 4.3, gives them.
 
-Release 1.1 added SYMBOL_ERROR_A and SYMBOL_ERROR_B. In release 1.0 the ID
-reads 0x50440100, and an access to offset 0x038 or 0x03C ends with PSLVERR,
-as for any address outside the map.
+The ID that each release reads is listed below.
+
+=======  ==========  ================  =====================================
+Release  ID          Function version  Change of function
+=======  ==========  ================  =====================================
+1.0      0x50440100  1.0               first release
+1.1      0x50440101  1.1               SYMBOL_ERROR_A and SYMBOL_ERROR_B
+                                       added
+2.0      0x50440101  1.1               none, compact outline
+2.1      0x50440102  1.2               lines of selection rules 4 and 5
+                                       shown black
+=======  ==========  ================  =====================================
+
+In release 1.0 an access to offset 0x038 or 0x03C ends with PSLVERR, as for
+any address outside the map.
+
+A line that has a complete copy but none that passed (rules 4 and 5 of the
+specification, Section 9.3) is counted in LINE_ERROR. Up to function version
+1.1 it is shown from that copy. From function version 1.2 on it is shown
+black, and it is still counted in LINE_ERROR alone, so UNDERFLOW and FLAGS
+7:6 keep to lines without a complete copy under every version.
 
 2.2 Status and flags
 --------------------
@@ -194,7 +217,8 @@ STATUS     15      stream 1 reference path
 STATUS     17:16   MSA timing fields differ: stream 0, stream 1
 FLAGS      3:0     elastic buffer overflow: A0, A1, B0, B1
 FLAGS      5:4     line segment overflow: stream 0, stream 1
-FLAGS      7:6     underflow (line shown black): stream 0, stream 1
+FLAGS      7:6     underflow (line without a complete copy): stream 0,
+                   stream 1
 =========  ======  ===========================================================
 
 FLAGS and the counters, the symbol error counts among them, are cleared by
@@ -202,10 +226,10 @@ FLAGS and the counters, the symbol error counts among them, are cleared by
 clear them, and neither does a lane reset.
 
 At path skews above 656 cycles a copy whose CRC result comes after its
-deadline counts as missing, so LINE_ERROR also counts lines shown from a
-failing reference copy while the other path's copy passed. The segment
-overflow flag is then set when the path ahead of the reference finds no free
-segment. No field reports the skew itself (specification, Section 9.9).
+deadline counts as missing, so LINE_ERROR also counts lines whose reference
+copy failed while the other path's copy passed. The segment overflow flag is
+then set when the path ahead of the reference finds no free segment. No
+field reports the skew itself (specification, Section 9.9).
 
 2.3 Configuration commit
 ------------------------

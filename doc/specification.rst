@@ -617,11 +617,31 @@ result is known, or at the deadline, whichever comes first:
    primary path's copy is considered.
 2. The primary path's copy is taken when it passed.
 3. Otherwise the other path's copy is taken when it passed.
-4. Otherwise the primary path's copy is taken when it is complete, and the
-   line is counted as a CRC error.
-5. Otherwise the other path's complete copy is taken, and counted as an error.
+4. Otherwise, when the primary path's copy is complete, the line is counted
+   in LINE_ERROR and shown as its function version gives.
+5. Otherwise, when the other path's copy is complete, the line is counted in
+   LINE_ERROR and shown as in rule 4.
 6. With no complete copy, the line is shown black and counted as an
    underflow.
+
+The function version is read in the ID register (interface description,
+Section 2.1). Under function versions 1.0 and 1.1, rules 4 and 5 take the
+complete copy, and the line is shown from it. Under function version 1.2 no
+copy is taken, and the line is shown black with normal DE and sync, as in
+rule 6. It is still counted in LINE_ERROR, and neither in UNDERFLOW nor in
+the underflow flag (FLAGS 7:6), so that the two counters tell a line whose
+complete copies failed from a line that had none. CRC_FAIL_A and CRC_FAIL_B
+count the failing copies of each path under every version. The function
+version of each release is given below.
+
+=======  ================  =============================================
+Release  Function version  Line of rules 4 and 5
+=======  ================  =============================================
+1.0      1.0               shown from the complete copy
+1.1      1.1               shown from the complete copy
+2.0      1.1               shown from the complete copy
+2.1      1.2               shown black
+=======  ================  =============================================
 
 A line waits only for the paths that were admitted when its first copy
 started. A path that drops no longer holds up the selection of its lines. A
@@ -633,11 +653,13 @@ line start for a line already selected is discarded. A word that finds its
 write queue full makes its line incomplete.
 
 A path that is not admitted is not considered, so when the primary path is
-not admitted the other path's copy is taken by rules 3 and 5. A complete copy
-whose result is missing counts as failed in rules 4 and 5. While no path is
-admitted there is no line to select, and the pixel ports are idle.
+not admitted only rules 3, 5 and 6 apply, to the other path's copy. A
+complete copy whose result is missing counts as failed in rules 4 and 5.
+While no path is admitted there is no line to select, and the pixel ports
+are idle.
 
-The copy that is not selected is freed at selection.
+At selection every copy of the line is freed except the one taken. A line
+shown black therefore holds no segment after its selection.
 
 9.4 Reader and deadline
 -----------------------
@@ -707,7 +729,10 @@ At most 12 of the 14 segments are in use over path skews of 0 to 656 cycles,
 with the CRC at the end of blanking and each line's data spread over 977
 cycles. With 256 cycles of extra delay the count is 13. The count is checked
 by the line-slot models (``model/``) and by the wander and crc_errors
-scenarios of the testbench, with the overflow flag watched.
+scenarios of the testbench, with the overflow flag watched. The models
+select as function version 1.1 does. Under version 1.2 a line of rules 4 and
+5 frees its copies at selection instead of during its read, which can only
+lower the count.
 
 9.9 Path skew past half a line
 ------------------------------
@@ -720,13 +745,18 @@ outcomes below.
 =====================================  ========================================
 Case                                   Outcome
 =====================================  ========================================
-The CRC result of the path behind the  The copy counts as missing. A failing
-reference comes after the deadline     reference copy is shown and counted in
-                                       LINE_ERROR, and the other copy is shown,
-                                       as an error, only where the reference
-                                       path has no complete copy. The late
-                                       result is counted in CRC_FAIL_A or
-                                       CRC_FAIL_B and is otherwise ignored.
+The CRC result of the path behind the  The copy counts as missing. A line
+reference comes after the deadline     whose reference copy failed is counted
+                                       in LINE_ERROR and, up to function
+                                       version 1.1, shown from that copy.
+                                       Where the reference path has no
+                                       complete copy, the other copy is
+                                       counted and shown in the same way. From
+                                       function version 1.2 on, both such
+                                       lines are shown black (Section 9.3).
+                                       The late result is counted in
+                                       CRC_FAIL_A or CRC_FAIL_B and is
+                                       otherwise ignored.
 The path behind the reference is       Its copy is freed at the deadline and
 still writing its copy at the          the rest of the line is discarded.
 deadline
@@ -1181,6 +1211,89 @@ high output serving inputs that must be high), connecting its output to the
 load, and routing the changed nets on met1 to met4. No cell moves, so the
 base layers stay unchanged.
 
+13.7 Release 2.1 metal-only change
+----------------------------------
+
+Release 2.1 brings function version 1.2 (Section 9.3) to the routed layout
+of release 2.0 in the metal layers alone. Cells, their places, the fill and
+every base layer stay as released. The change joins spare cells of Section
+13.6.7 to the logic and routes the nets whose pins change.
+
+13.7.1 Change
+~~~~~~~~~~~~~
+
+The RTL change is a patch on release 1.1's patched copy. A line with no
+passing copy is selected black, so that its copies are freed at selection
+as those of a line without a complete copy. A flag for each line entry,
+set at selection when the line had a complete copy, keeps the reader from
+counting the line as an underflow at its read start. The flag has no reset,
+because it is read only for an entry whose selection has set it, so each
+new flop takes the high output of its cluster's tie on ``RESET_B``. ID bits
+1:0 change from 01 to 10.
+
+Synthesis maps the changed line buffer afresh, so the netlist of release
+2.1 shares few gates with the routed one. Copying the input cones of the
+changed registers from the new netlist, as release 1.1 did, takes about 700
+gates, close to every spare gate of the block. The patch is therefore cut
+into the routed logic where the change enters it. Both netlists are
+simulated on the same random values of every register, memory output and
+port (``flow/eco2_patch.py``). A routed net is a point of the patch where
+some function of it makes the next state of every register behind it equal
+to the new netlist's. Each point is fed by a gate or two of existing nets,
+or by a small cone copied from the new netlist, and the loads of the point
+move to that gate. The registers that the new netlist adds take the copied
+cones of their inputs. Values of further seeds are then applied, and any
+register that still differs is mended with those values added, until two
+seeds in a row find no difference. The values prove nothing: the sign-off
+equivalence check proves the layout's netlist against the release 2.1 RTL.
+
+The patch is mapped by synthesis onto the spare functions alone
+(``a22o_1``, ``a21oi_1``, ``nand2_1``, ``a22oi_1``, ``a221oi_1``,
+``o21ai_0``, ``nor2_1``, ``inv_2``), and each gate and flop takes the free
+spare of its function nearest to the mean place of what it joins
+(``flow/eco2_spares.py``), which also prints each spare's distance to its
+loads. Constants come from the cluster's tie.
+
+13.7.2 Layers and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare's pins are on li1, so its connections need mcon and met1 over the
+pins, and the changed nets run on met1 to met4 as every signal does. The
+change may therefore alter eight masks: mcon, met1, via, met2, via2, met3,
+via3 and met4. The base layers, li1 (the vias' li1 pads lie inside the
+pins), via4 and met5 stay as released, and the sign-off's frozen check
+holds met5 and via4 together with the base layers.
+
+Only the nets whose pins change are routed again: the nets of the patch,
+the nets whose loads move, the nets that gain a spare input and the tie
+nets of the used clusters. The router moves other wires to make way, so
+while the changed nets are routed every other net is read as special
+wiring, whose wires the router treats as fixed (``flow/eco2_def.py``). The
+new routing is then put into the layout in place of the changed nets'
+wiring, and a layer-by-layer comparison of the two GDS files
+(``scripts/gds_layers.py``) lists the masks that differ. No clock, tree or
+scan enable net is among the changed nets, and the connection stage stops
+if one is.
+
+13.7.3 Goals
+~~~~~~~~~~~~
+
+The goals of the level are set here, before the first layout build:
+cells added 0, removed 0, resized 0 and moved 0, and at most @BOUND@ nets
+rerouted. The bound allows @BASIS@.
+
+13.7.4 Timing
+~~~~~~~~~~~~~
+
+The points lie on paths of the line buffer's selection and reader, whose
+worst setup slack in the release 2.0 layout at ss on the layout tool's
+extraction is 0.41 ns into ``free_map`` and 0.76 ns into ``reader_mask``,
+and at least 1.0 ns into the other changed registers. The points themselves
+have 2.0 ns or more of setup slack at ss, which a spare up to 150 um away
+(about 0.3 ns of gate and 0.3 ns of wire at ss) keeps. The limiting path of
+release 2.0 (``u_line_buffer_0.timing`` to ``u_output_0.h_active_end``,
++0.433 ns) is not touched. Hold at ff only gains from the added delay.
+
 14. Verification
 ================
 
@@ -1299,8 +1412,10 @@ overflow            path B 600 cycles ahead of the reference with no
                     and flagged, and path A's lines shown
 reference_behind    path A ahead of reference path B, with B's results late
                     or missing
-selection           each rule of Section 9.3, including black lines counted
-                    as underflows
+selection           each rule of Section 9.3 under the release's function
+                    version, including black lines counted as underflows
+                    and, under version 1.2, lines of rules 4 and 5 shown
+                    black and counted in LINE_ERROR alone
 lost_vbid           one lost VB-ID on one or both paths, after which no path
                     drops
 line0_order_a       both paths admitted in the same cycle, path B's line 0 40
@@ -1316,9 +1431,10 @@ late_join           path B primary with a MISC1 that differs from path A's,
                     its admission until A stops, line 2 shown from A, line 3
                     black, and B's frame phase taken after A drops
 path_skew           path B 900 cycles behind reference path A, with B's
-                    results after the deadline, A's failing copies shown and
-                    counted, B's copy shown where A's is cut, no overflow and
-                    both paths admitted (Section 9.9)
+                    results after the deadline, the lines where A's copy
+                    fails or is cut counted in LINE_ERROR and shown as the
+                    release's function version gives, no overflow and both
+                    paths admitted (Section 9.9)
 skew_past_deadline  path B 2,200 cycles behind reference path A, every line
                     shown from A with no flag raised (Section 9.9)
 skew_far_behind     path B 3,600 cycles behind reference path A, so that its

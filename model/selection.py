@@ -21,14 +21,24 @@ Choice = namedtuple("Choice", "path line_error underflow")
 # Core cycles after the reference path's line start
 READ_DEADLINE = 2096
 
+# Function versions of the ID register, (bits 15:8, bits 7:0). Release 1.0
+# is version 1.0, releases 1.1 and 2.0 are 1.1, and release 2.1 is 1.2.
+FUNCTION_VERSIONS = ((1, 0), (1, 1), (1, 2))
+FAILED_LINE_BLACK = (1, 2)
 
-def select_copy(primary, copies, timing_differs):
+
+def select_copy(primary, copies, timing_differs, version=(1, 1)):
     """Choose the copy of one line.
 
     primary is PATH_A or PATH_B, copies holds a Copy for path A and path B,
     and timing_differs tells whether the admitted paths' MSA timing fields
-    differ. A result that has not come by the deadline is MISSING.
+    differ. A result that has not come by the deadline is MISSING. version
+    is the function version. From version 1.2 on, a line with a complete
+    copy but none that passed is shown black, and it is still counted as a
+    line error and not as an underflow.
     """
+    if version not in FUNCTION_VERSIONS:
+        raise ValueError("no function version %r" % (version,))
     for copy in copies:
         if copy.result == PASS and not copy.complete:
             raise ValueError("a passing copy is always complete")
@@ -44,6 +54,8 @@ def select_copy(primary, copies, timing_differs):
             return Choice(path, False, False)
     for path in candidates:
         if copies[path].complete:
+            if version >= FAILED_LINE_BLACK:
+                return Choice(BLACK, True, False)
             return Choice(path, True, False)
     return Choice(BLACK, False, True)
 

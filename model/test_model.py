@@ -504,6 +504,89 @@ def test_selection_past_half_a_line():
     assert select(selection.PATH_A, (cut, discarded), False) == (selection.BLACK, False, True)
 
 
+def test_selection_failed_line_black():
+    select = selection.select_copy
+    version = (1, 2)
+    passed = Copy(True, selection.PASS, True)
+    failed = Copy(True, selection.FAIL, True)
+    broken = Copy(True, selection.FAIL, False)
+    missing = Copy(True, selection.MISSING, True)
+    absent = Copy(True, selection.MISSING, False)
+    dropped = Copy(False, selection.PASS, True)
+    black_error = (selection.BLACK, True, False)
+
+    # Rules 4 and 5
+    assert select(selection.PATH_A, (failed, broken), False, version) == black_error
+    assert select(selection.PATH_A, (missing, failed), False, version) == black_error
+    assert select(selection.PATH_A, (broken, failed), False, version) == black_error
+    assert select(selection.PATH_B, (missing, absent), False, version) == black_error
+    assert select(selection.PATH_A, (failed, passed), True, version) == black_error
+    assert select(selection.PATH_A, (dropped, failed), False, version) == black_error
+
+    # Rules 2, 3 and 6 as before
+    assert select(selection.PATH_B, (passed, passed), False, version) == (selection.PATH_B, False, False)
+    assert select(selection.PATH_A, (failed, passed), False, version) == (selection.PATH_B, False, False)
+    assert select(selection.PATH_B, (passed, dropped), False, version) == (selection.PATH_A, False, False)
+    assert select(selection.PATH_A, (broken, absent), False, version) == (selection.BLACK, False, True)
+    assert select(selection.PATH_A, (broken, passed), True, version) == (selection.BLACK, False, True)
+
+    # Earlier versions and the default
+    for older in ((1, 0), (1, 1)):
+        assert select(selection.PATH_A, (failed, broken), False, older) == (selection.PATH_A, True, False)
+        assert select(selection.PATH_A, (broken, failed), False, older) == (selection.PATH_B, True, False)
+    assert select(selection.PATH_A, (failed, broken), False) == (selection.PATH_A, True, False)
+    for unknown in ((1, 3), (2, 0), 1.2):
+        try:
+            select(selection.PATH_A, (failed, broken), False, unknown)
+        except ValueError:
+            continue
+        raise AssertionError("accepted version %r" % (unknown,))
+
+
+def test_selection_failed_line_black_past_half_a_line():
+    select = selection.select_copy
+    version = (1, 2)
+    failed = Copy(True, selection.FAIL, True)
+    cut = Copy(True, selection.MISSING, False)
+    in_time = selection.lagging_copy(500, selection.PASS, 1304, 1000)
+    late = selection.lagging_copy(900, selection.PASS, 1304, 1000)
+    unfinished = selection.lagging_copy(1200, selection.PASS, 1304, 1000)
+
+    assert select(selection.PATH_A, (failed, in_time), False, version) == (selection.PATH_B, False, False)
+    assert select(selection.PATH_A, (failed, late), False, version) == (selection.BLACK, True, False)
+    assert select(selection.PATH_A, (cut, late), False, version) == (selection.BLACK, True, False)
+    assert select(selection.PATH_A, (cut, unfinished), False, version) == (selection.BLACK, False, True)
+
+
+def test_selection_versions_over_every_case():
+    states = [(selection.PASS, True), (selection.FAIL, True), (selection.FAIL, False),
+              (selection.MISSING, True), (selection.MISSING, False)]
+    changed = 0
+    for primary in (selection.PATH_A, selection.PATH_B):
+        for admitted in ((True, True), (True, False), (False, True)):
+            for state_a in states:
+                for state_b in states:
+                    for differs in ((False, True) if all(admitted) else (False,)):
+                        copies = (Copy(admitted[0], *state_a), Copy(admitted[1], *state_b))
+                        before = selection.select_copy(primary, copies, differs, (1, 1))
+                        after = selection.select_copy(primary, copies, differs, (1, 2))
+                        assert selection.select_copy(primary, copies, differs) == before
+                        assert selection.select_copy(primary, copies, differs, (1, 0)) == before
+
+                        # Considered copies of rule 1, admitted only
+                        paths = [primary] if differs else [primary, 1 - primary]
+                        considered = [copies[path] for path in paths if copies[path].admitted]
+                        failing = (not any(copy.result == selection.PASS for copy in considered)
+                                   and any(copy.complete for copy in considered))
+                        if failing:
+                            changed += 1
+                            assert before.path != selection.BLACK and before.line_error
+                            assert after == (selection.BLACK, True, False)
+                        else:
+                            assert after == before
+    assert changed > 0
+
+
 # ============================================================================
 # Symbol error counts
 # ============================================================================
@@ -661,8 +744,13 @@ def test_symbol_error_registers():
 # ============================================================================
 
 def main():
+    words = sys.argv[1:]
     tests = [(name, function) for name, function in globals().items()
-             if name.startswith("test_") and callable(function)]
+             if name.startswith("test_") and callable(function)
+             and (not words or any(word in name for word in words))]
+    if not tests:
+        print("no test matches %s" % " ".join(words))
+        return 1
     failed = 0
     for name, function in tests:
         try:
