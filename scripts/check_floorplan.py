@@ -193,6 +193,9 @@ class Checker:
         if not condition:
             self.misses += 1
 
+    def note(self, text):
+        print('      ' + text)
+
 
 def component_area(design, macros, include_taps):
     area = 0.0
@@ -577,25 +580,50 @@ def check_spares(check, settings, design, macros):
     for net, connections in design['nets'].items():
         for owner, pin in connections:
             pin_net[(owner, pin)] = net
+    # A spare that a metal-only change uses has its inputs on signal nets and
+    # its output on a net with loads. Every other spare keeps its inputs tied.
+    loads = defaultdict(int)
+    for net, connections in design['nets'].items():
+        for owner, pin in connections:
+            if owner != 'PIN' and owner in components:
+                direction = macros[components[owner]['master']]['pins'].get(pin)
+                if direction == 'INPUT':
+                    loads[net] += 1
     faults = []
+    used = defaultdict(list)
+    free = defaultdict(list)
     for number, names in clusters.items():
         tie = f'{prefix}_{number}_tie'
         low = pin_net.get((tie, 'LO'))
         for name in names:
             if name == tie:
                 continue
-            macro = macros[components[name]['master']]
+            master = components[name]['master']
+            macro = macros[master]
             if 'SCD' in macro['pins']:
                 faults.append(f'{name} is a scan flop')
-            for pin, direction in macro['pins'].items():
-                if direction != 'INPUT':
-                    continue
-                net = pin_net.get((name, pin))
-                clocked = function_of.get(components[name]['master']) == 'flop' and pin == 'CLK'
-                if net is None or low is None or (net == low) == clocked:
-                    faults.append(f'{name}/{pin} on {net}')
-    check.expect(not faults, f'spare inputs tied to their cluster\'s tie, flop clocks on a clock ({len(faults)} faults'
-                 + (f', first {faults[:3]})' if faults else ')'))
+            inputs = [pin for pin, direction in macro['pins'].items() if direction == 'INPUT']
+            outputs = [pin for pin, direction in macro['pins'].items() if direction == 'OUTPUT']
+            flop = function_of.get(master) == 'flop'
+            signals = [pin for pin in inputs if not (flop and pin == 'CLK') and pin_net.get((name, pin)) != low]
+            if flop and (pin_net.get((name, 'CLK')) in (None, low)):
+                faults.append(f'{name}/CLK on {pin_net.get((name, "CLK"))}')
+            if not signals:
+                free[number].append(master)
+                continue
+            used[number].append(master)
+            driven = [pin for pin in outputs if loads.get(pin_net.get((name, pin)), 0) > 0]
+            if not driven or low is None or any(pin_net.get((name, pin)) is None for pin in inputs):
+                faults.append(f'{name} is joined only in part')
+    check.expect(not faults, f'free spares tied to their cluster\'s tie, used spares joined, flop clocks on a clock '
+                 f'({len(faults)} faults' + (f', first {faults[:3]})' if faults else ')'))
+    used_count = sum(len(masters) for masters in used.values())
+    free_count = sum(len(masters) for masters in free.values())
+    for number in sorted(used):
+        short = lambda master: re.sub(r'^sky130_fd_sc_hd__', '', master)
+        check.note(f'cluster {number}: used {" ".join(short(m) for m in sorted(used[number]))}, '
+                   f'free {" ".join(short(m) for m in sorted(free[number])) or "none"}')
+    check.note(f'spares used {used_count} in {len(used)} clusters, free {free_count}')
 
     # Keep-outs: SRAMs with halos, hard blockages
     keepouts = [blockage['box'] for blockage in design['blockages'] if not blockage['soft']]
