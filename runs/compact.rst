@@ -111,8 +111,11 @@ faults failed as they must.
 4. Against release 1.1
 ======================
 
-The table gives both levels from the same clone. Clock figures are on
-sign-off's parasitics.
+The table gives both levels from the same clone. Slack is the worst item
+of each check, in ns, with recovery and removal apart from setup and hold.
+Release 1.1's setup, hold and removal items are those of its own record
+(run record of ECO 1, Section 6), whose layout this clone rebuilt to the
+same DEF. Clock figures are on sign-off's parasitics.
 
 ======================================  =====================  =====================
 Figure                                  Release 1.1            Release 2.0
@@ -123,13 +126,19 @@ Utilization at the floorplan            45.17%                 56.82%
 Cells placed                            85,298                 85,806
 Wire length                             4,133,008 um           4,454,341 um
 Power, typical corner                   172.6 mW               174.2 mW
-Setup / hold func ss                    +0.661 / +0.280 ns     +0.433 / +0.469 ns
+Setup / hold func ss                    +0.661 / +0.390 ns     +0.433 / +0.469 ns
 Setup / hold func tt                    +3.532 / +0.127 ns     +3.546 / +0.199 ns
 Setup / hold func ff                    +4.329 / +0.053 ns     +4.360 / +0.089 ns
-Setup / hold shift ss, tt, ff           +5.201 / +0.275,       +7.496 / +0.469,
-                                        +8.278 / +0.127,       +9.544 / +0.199,
-                                        +9.530 / +0.053 ns     +10.395 / +0.089 ns
-Recovery func ss / removal func ff      +2.424 / +0.086 ns     +7.496 / +0.210 ns
+Setup shift ss / tt / ff                +19.628 / +21.239 /    +19.558 / +21.235 /
+                                        +21.995 ns             +22.016 ns
+Hold shift ss / tt / ff                 +0.275 / +0.127 /      +0.469 / +0.199 /
+                                        +0.053 ns              +0.089 ns
+Recovery shift ss / tt / ff, ports      +5.201 / +8.278 /      +7.496 / +9.544 /
+                                        +9.530 ns              +10.395 ns
+Recovery func ss, core synchronizer     +2.424 ns              not recorded
+Removal func ss / tt / ff               +0.280 / +0.139 /      not recorded at ss
+                                        +0.086 ns              and tt, +0.210 ns
+                                                               at ff
 core_clk latest / skew, ss              3.845 / 0.349 ns       3.969 / 0.692 ns
 Lane clocks, latest, ss                 2.943 ns (estimated)   2.727 ns
 Register / gate clock pin slew, tt      133 / 145 ps           114 / 114 ps
@@ -140,11 +149,104 @@ Global route overflow                   n/a (ECO)              0
 DRC                                     0                      0
 ======================================  =====================  =====================
 
-5. Open items
+Recovery is given for two groups of paths. In the shift mode the reset
+ports reach their synchronizers, and the worst recovery of release 2.0 is
+there, from ``core_rst_n`` to the ``RESET_B`` pin of
+``u_reset_sync_write_a0.stage_2``, at +7.496 ns at ss. In the functional
+mode the core reset synchronizer reaches its loads. In release 1.1 these
+paths run through the serial chain of 35 repair buffers, and its worst,
++2.424 ns at ss, ends at ``u_line_buffer_1.read_black``. Release 2.0's
+figure for the reset tree was not recorded apart, nor its removal at ss and
+tt. Release 2.0's hold figures at ss and tt are the sign-off's figures by
+mode and corner, which count removal with hold.
+
+The clock of release 2.0 is limited by the worst functional setup path at
+ss, from ``u_line_buffer_0.timing[104]`` to ``u_output_0.h_active_end[15]``
+at +0.433 ns. It is a sum of MSA timing fields, which change once a frame.
+A later change that touches this logic must keep that margin.
+
+5. East end of the band
+=======================
+
+The routed picture of release 2.0 (``compact_routed.png``) shows no logic in
+the east end of the band, only spare clusters. The band lies between the
+SRAM rows, from y 497.60 to 1,392.06 um (894.46 um) over the core width of
+2,979.88 um, which is 2.665 mm2. The layout was measured in
+``build/compact/layout/final.def``, rebuilt with ``make compact_final`` to
+the release's DEF (MD5 cc23972fb4b8844699c6699c95fe302c), from the
+placements of its components and the cell sizes of the kit's LEF. Logic
+below means every placed standard cell except taps, fill, antenna diodes and
+spares, with the clock, reset and scan enable trees included. Utilization is
+the area of these cells over the band's area in each 100 um column, and the
+columns are listed below.
+
+==================  ===========  ===========  ===========
+Column x, um        Logic cells  Spare cells  Utilization
+==================  ===========  ===========  ===========
+20.24 to 100        1,265        7            19.3%
+100 to 200          2,602        35           21.3%
+200 to 300          3,810        42           35.6%
+300 to 2,600        1,863 to     0 to 42      33.2% to
+                    4,391 each   each         48.8%
+2,600 to 2,700      1,972        0            36.5%
+2,700 to 2,800      231          42           3.5%
+2,800 to 2,900      14           10           0.1%
+2,900 to 3,000.12   54           32           0.5%
+==================  ===========  ===========  ===========
+
+The band holds 83,889 logic cells of 1,008,916 um2, 37.9% of its area. Half
+of them lie west of x 1,384.8 um, 99% west of 2,665.5 um and 99.9% west of
+2,768.7 um. The global placement (``place_global.def`` of the same build)
+already left the east end empty, at 4.4% in the column from 2,700 to 2,800
+um and 0.3% or less east of it. The empty part is about 250 um wide, 0.22
+mm2 or 8% of the band.
+
+Global placement spreads the cells only until the share of their area in
+bins above the target density falls to a tenth (final overflow 0.0988). The
+target is 0.50 (``place_density``, which the compact settings keep), and the
+log of the stage gives the density that the cells need::
+
+    [INFO GPL-1002] Placed Cell Area           935784.9867
+    [INFO GPL-1003] Available Free Area       2561416.3577
+    [INFO GPL-1004] Minimum Feasible Density        0.3653 (cell_area / free_area)
+
+At 0.50 the logic needs about 73% of the band's free area, and the columns
+between 300 and 2,600 um are filled to 33% to 49%. The room left over lies
+where the nets pull least. In the DEF every pin group but one lies west of x
+2,260 um: the lanes on the west edge, the pixel ports (at most 2,233.53 um),
+the test port (2,257.45 um) and the APB (815.81 um). The SRAM pins along the
+band's edges end at x 2,804.9 um (stream 1, banks 1 and 3).
+
+The east end is reached by the corner group of ``core_clk``, ``core_rst_n``
+and ``freq_*`` (35 pins at x 2,900.53 to 2,931.81 um on the south edge), by
+the write side pins of stream 1's banks 1 and 3, which face the east strip,
+and by the core clock trunk, which climbs the east strip to the band. These
+are long wires with few loads, and they draw only their own buffers east. Of
+the 230 logic cells east of x 2,750 um (87 in the band, 143 in the east
+strip and the edge channel), every one is a buffer, an inverter, a tie or
+the core clock mux. Traced through buffers, 139 of them lie on the nets from
+``u_line_buffer_1`` to the write pins of banks 1 and 3 (ten ties among
+them), 74 on the ``freq_word`` and ``freq_strobe`` nets, 10 on the read data
+of the same banks, and 7 on the core clock, scan clock and core reset nets.
+
+The width of the band is set by the SRAM rows and their strips, four 683.1
+um macros and 247.48 um of strips, and not by the logic. The room at the
+east end therefore cannot be taken out by a narrower outline with this
+array. A smaller outline would have to take it from the band's height or
+from another SRAM arrangement, with the logic placed at a higher density or
+spread to the east end, and the corner pins' nets, the east banks' write
+pins and the trunk would still cross the east strip. No smaller outline was
+placed, so the band height at which the logic reaches the east end, and the
+routing and timing of such a band, were not measured. Nor was the placement
+repeated with another density target or with the corner pins elsewhere.
+
+6. Open items
 =============
 
 * Mutants 25 of 30 (26 needed), the same five survivors as release 1.1.
 * core_clk skew 0.692 ns against 0.7 ns on sign-off's parasitics at ss.
+* The recovery of the reset tree paths, and the removal at ss and tt, were
+  not recorded apart (Section 4).
 * The simulation inside the whole run took 54.1 s (48.0 s for the ECO level)
   with the view record running beside it, over the 40 s that the sign-off
   command aims at; the bench check passed.
