@@ -482,3 +482,95 @@ the covering runs are given in the run record of the compact outline.
      - minor
      - Corrected in Section 13.6.
      - Floorplan check, which prints the strip widths.
+
+6. Review of the metal-only change (release 2.1)
+================================================
+
+The plan of the metal-only change (specification, Section 13.7) was
+reviewed against the requirements, the change request and the plan alone.
+The review came after the first layout builds of the change, not before
+them, so its findings act on the builds that follow. Each finding and what
+was done about it is listed below. An item marked open has no fix in the
+layout yet and is listed in the run record of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+   * - R21-1
+     - The plan gave no bound of rerouted nets before the first build.
+     - high
+     - The bound (400) is stated in Section 13.7.3, with the plain note
+       that it was set from the first build's 396 changed nets.
+     - The frozen check and goals of the level's whole run (not yet run).
+   * - R21-2
+     - A function is in about 75 of the 176 clusters, so its nearest spare
+       can lie about 230 um away, and a point needs a leg into the spare and
+       one out to its loads, about 2 ns for two gates in series at ss.
+     - high
+     - Open. The first assignment took spares up to 1,461 um from their
+       loads, because the 152 spares that the patch needs exceed the
+       clusters near the line buffers. Larger spares stand in for smaller
+       functions, which did not close the gap.
+     - Assignment report (``spares.rpt``) and sign-off setup at ss.
+   * - R21-3
+     - A spare takes a point's whole fanout, up to ten loads and 250 um of
+       wire on an x1 cell, which can break the slew limit.
+     - high
+     - Open. No load limit per spare is set yet.
+     - Sign-off slew, capacitance and setup on the release 2.1 layout.
+   * - R21-4
+     - Points are chosen by function alone, and ``free_map`` has 0.41 ns of
+       setup slack at ss in release 2.0.
+     - high
+     - Open. The chosen points have 2.0 ns or more at ss on the layout
+       tool's extraction, but the search does not require it.
+     - Sign-off setup into ``free_map`` and ``reader_mask``.
+   * - R21-5
+     - A flag that is only set, or that is read before any selection after
+       reset, would hide an underflow or read unknown.
+     - high
+     - No fault. The flag is written at every selection (1 when the line
+       had a complete copy, 0 otherwise), and a read start finds an entry
+       only when it is pending or selected, in which case the selection
+       happens in the same cycle or earlier.
+     - Bench scenario ``failed_lines`` and the four-state simulation.
+   * - R21-6
+     - core_clk skew had 8 ps of margin, a patch wire beside a leaf adds
+       coupling, and new or lightened paths can lose hold at ff.
+     - medium
+     - Open until the level's clock report and whole run.
+     - Clock report on both extractions, sign-off hold at ff.
+   * - R21-7
+     - The new flops join no chain and have no reset, so their state is
+       unknown in every scan capture.
+     - medium
+     - Open. The integration notes must state the untested logic.
+     - Scan shift simulation through every chain.
+   * - R21-8
+     - The mapping list held no flop function, and the proof must pair the
+       spare flops with the RTL's flags.
+     - medium
+     - Each new register takes a spare ``dfrtp_1`` with ``RESET_B`` on the
+       cluster tie's high output (``flow/eco2_spares.py``). The pairing in
+       the equivalence proof is not yet run.
+     - Equivalence of the release 2.1 layout against its RTL.
+   * - R21-9
+     - The ID bits are folded into the APB read logic, so no tie can move.
+     - medium
+     - Confirmed. The patch rewires both read data bits (``prdata[1:0]``)
+       through copied cones, in the pclk domain.
+     - Bench ID read (0x50440102) and APB output timing at ss.
+   * - R21-10
+     - Rerouting the whole of a net that gains a spare input moves the wires
+       to its other loads, and antenna repair by diodes would add cells.
+     - medium
+     - A net that only gains pins keeps its wiring, and only the new branch
+       is routed. No diode is inserted. Antennas are open until the whole
+       run.
+     - Sign-off antenna check and setup of the limiting path.

@@ -42,6 +42,7 @@ compact 6       release 1.1   GDS           +0.818   0.000    n/a       0      n
 compact 7       release 1.1   GDS           +0.917   0.000    +0.125    0      n/a    n/a
 compact 10      release 1.1   global route  n/a      n/a      n/a       1      n/a    1,020,519
 compact 11      release 1.1   GDS           +0.399   0.000    +0.090    0      0      1,021,868
+eco2 1          release 2.1   detail route  n/a      n/a      n/a       0      3      n/a
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -72,3 +73,8 @@ were read for their clock and crosstalk figures alone, and their folders
 were not kept. The figures left as n/a were not kept either. Trial 11's
 scripts are those of release 2.0, and its DRC count is that of the release
 clone's whole run, which built the same DEF.
+
+The run named eco2 1 is the first build of release 2.1's metal-only change
+(``eco2.rst``), on the routed layout of release 2.0. It stopped after the
+routing of the changed nets, whose spliced layout keeps 3 router markers,
+so no timing was taken and its cell area is release 2.0's.
