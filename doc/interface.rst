@@ -47,15 +47,17 @@ pixN_vs             out    1       core_clk      vertical sync, MSA polarity
 ==================  =====  ======  ============  ===============================
 
 One pixel is given per core clock while DE is high. The sync pulses follow
-the MSA of the reference path. After ``core_rst_n``, until a path is first
-admitted, DE is 0, HS and VS are 0, and RGB is 0. The output then starts at
-the first pixel of line 0 of a frame, so that first line has no horizontal
-sync and that first frame no vertical sync ahead of it. The timing then
-runs on, also while both paths are down, and follows the frame phase of the
-reference path, which is taken again at each vertical blank (Section 9.5 of
-the specification). A line without a complete copy, and every line while
-both paths are down, is shown with normal DE and sync and RGB 0. From
-release 2.1 on, so is a line with a complete copy but none that passed.
+the MSA of the reference path, and VS changes in the cycle of an HS leading
+edge. After ``core_rst_n``, until a path is first admitted, DE is 0, HS and
+VS are at their inactive level (the polarity of the last accepted MSA, 0
+before one), and RGB is 0. The output then starts at the first pixel of
+line 0 of a frame, so that first line has no horizontal sync and that first
+frame no vertical sync ahead of it. The timing then runs on, also while both
+paths are down, and follows the frame phase of the reference path, which is
+taken again at each vertical blank (Section 9.5 of the specification). A
+line without a complete copy, and every line while both paths are down, is
+shown with normal DE and sync and RGB 0. From release 2.1 on, so is a line
+with a complete copy but none that passed.
 
 1.3 Frequency word, core clock and reset
 ----------------------------------------
@@ -138,9 +140,10 @@ read 0 and ignore writes.
 =======  ==============  =====  ============  ===================================
 Offset   Name            Type   Reset         Content
 =======  ==============  =====  ============  ===================================
-0x000    ID              RO     0x50440102    block identifier 0x5044 (31:16),
-                                              function version 1.2 (major
-                                              15:8, minor 7:0)
+0x000    ID              RO     per release   block identifier 0x5044 (31:16),
+                                              function version (major 15:8,
+                                              minor 7:0), values of each
+                                              release in the table below
 0x004    CONTROL         RW     0x00000006    bit 0 PRIMARY (0 path A, 1 path B),
                                               bit 1 PATH_A_ENABLE, bit 2
                                               PATH_B_ENABLE

@@ -211,8 +211,9 @@ The lane front end searches each word for the K28.5 code group, in either
 disparity, at all ten bit offsets. A K28.5 belongs to the raw word in which
 its first bit lies, and several at one offset in one word count as one. The
 lane is locked when a K28.5 is found at the same offset as the last K28.5
-found before it, in an earlier word. A
-K28.5 at another offset becomes the new candidate. In lock the offset is fixed, and eight
+found before it, in an earlier word. A K28.5 at another offset becomes the
+new candidate. Of several K28.5 at different offsets in one word, the one at
+the lowest offset is the candidate. In lock the offset is fixed, and eight
 aligned code groups are taken per word from the current word and the one
 before it. Lock is lost when four consecutive words each contain a code
 error, or by the lane reset. While unlocked, nothing is written to the
@@ -327,9 +328,10 @@ raw word n the word in which the K28.5 that completes the lock starts.
 
 * The first word that counts holds the code groups that start in raw word
   n + 2. Marks in earlier groups, including those that start in raw word
-  n + 1, are never counted.
-* The four words with a code error that end a lock are delivered, and their
-  marks count. Nothing counts from the next word until lock is found again.
+  n + 1, are not counted except in the words that end a lock.
+* The four words with a code error that end a lock are delivered and count
+  in full, also where the lock lasted fewer words. Nothing counts from the
+  next word until lock is found again.
 * A word is counted when it is read, not when it is written. A word that
   waits in the buffer while its lane loses lock is still counted once the
   core reads it, and a word that is never read again is not counted.
@@ -374,7 +376,8 @@ data byte 0x00 (scrambled)           every other MTP
 The unpacker frames on SR. The SR's position is slot 0, and a slot counter
 advances by one per symbol from there. The path is framed after two SR
 symbols 512 MTPs apart, both at slot 0. Framing is lost when an SR is found
-at any other slot, or when none has come for 1,024 MTPs.
+at any other slot, or when none has come for more than 1,024 MTPs, so that
+one missing SR keeps the framing.
 
 5.2 Slot table
 --------------
@@ -386,8 +389,8 @@ to 22 to stream 1. Software writes a new table through APB and commits it.
 Each unpacker holds an active table and a pending one, and switches to the
 pending table at slot 1 of the MTP that follows the fourth consecutive MTP
 whose header is ACT. The count of ACT headers starts again after a switch. A
-source never sends ACT in an MTP that is due to carry SR. A stream may own at most 12 slots. Slots beyond the 12th of a
-stream are ignored and counted as a table error.
+source never sends ACT in an MTP that is due to carry SR. A stream may own at
+most 12 slots. Slots beyond the 12th of a stream are ignored.
 
 5.3 Stream symbols
 ------------------
@@ -398,8 +401,8 @@ carry data byte 0x00 and are ignored. The pairs of a stream's
 slots, in slot order, form the stream's pair sequence. A data pair carries two
 bytes. A control pair carries the same control symbol on both lanes. A pair
 with a code error, a control symbol on one lane only, or two different
-control symbols is a pair error. It is counted, and it ends the packet or line
-that it falls in as corrupt.
+control symbols is a pair error. It marks the packet or line that it falls in
+as corrupt (Sections 5.4 and 6.2).
 
 SF pairs carry no data and are removed from the sequence wherever they
 appear.
@@ -426,15 +429,15 @@ vertical blanking line and has no BE and no pixel data.
 The line number is counted from the vertical blanking flag. The first line
 with the flag clear after a line with it set is line 0. Each further line with
 the flag clear adds one. Active lines are numbered 0 to 767. A line with the
-flag clear beyond line 767, or with the no-video flag set, is counted as a
-frame error and is not written.
-
-An active line is complete when exactly 1,152 data pairs follow its BE. Its
-pixel data ends early at any control pair other than SF, or at a pair error,
-and the line is then incomplete. An incomplete line is not offered for
-display. A line whose VB-ID, Mvid or Maud pair has a pair error still counts
-in the line number, with the vertical blanking flag of the line before it,
+flag clear beyond line 767, or with the no-video flag set, is a frame error
 and is not written.
+
+An active line is complete when at least 1,152 data pairs follow its BE.
+Pairs after the 1,152nd are ignored. Its pixel data ends early at any control
+pair other than SF, or at a pair error, and the line is then incomplete. An
+incomplete line is not offered for display. A line whose VB-ID, Mvid or Maud
+pair has a pair error still counts in the line number, with the vertical
+blanking flag of the line before it, and is not written.
 
 6. Packets
 ==========
@@ -477,9 +480,11 @@ HB3    number of data codewords: 6 for MSA, 1 for line CRC
 =====  ====================================================================
 
 A packet with an uncorrectable codeword, an unknown type, a wrong HB3, a
-wrong length before SE, or a cut by a pair error or another control pair, is
-dropped and counted. Its content is not used. HB0, HB2 and the padding byte
-are not checked. Corrected codewords are counted even in a dropped packet.
+wrong length before SE, or a cut by a control pair other than SE, is dropped
+and counted. Its content is not used. HB0, HB2 and the padding byte are not
+checked. A pair error marks its packet dropped. Its codewords up to SE are
+still decoded, with the errored byte taken as 0x00. Corrected codewords are
+counted even in a dropped packet.
 
 6.3 Main stream attributes
 --------------------------
@@ -575,7 +580,7 @@ A CRC result passes only when the packet's line number equals the number of
 the last line that ended. A line CRC packet with a line number above 767 is
 dropped. A rejected MSA is counted as a dropped packet. When a stream's pair
 queue would overflow (possible only just after a table switch), the queue is
-emptied, the line is lost and a pair error is counted.
+emptied and the line is lost.
 
 9. Line buffer and line-slot protocol
 =====================================
@@ -624,39 +629,31 @@ result is known, or at the deadline, whichever comes first:
 6. With no complete copy, the line is shown black and counted as an
    underflow.
 
-The function version is read in the ID register (interface description,
-Section 2.1). Under function versions 1.0 and 1.1, rules 4 and 5 take the
-complete copy, and the line is shown from it. Under function version 1.2 no
-copy is taken, and the line is shown black with normal DE and sync, as in
-rule 6. It is still counted in LINE_ERROR, and neither in UNDERFLOW nor in
-the underflow flag (FLAGS 7:6), so that the two counters tell a line whose
-complete copies failed from a line that had none. CRC_FAIL_A and CRC_FAIL_B
-count the failing copies of each path under every version. The function
-version of each release is given below.
-
-=======  ================  =============================================
-Release  Function version  Line of rules 4 and 5
-=======  ================  =============================================
-1.0      1.0               shown from the complete copy
-1.1      1.1               shown from the complete copy
-2.0      1.1               shown from the complete copy
-2.1      1.2               shown black
-=======  ================  =============================================
+The function version is read in the ID register, and that of each release
+is listed with the ID values (interface description, Section 2.1). Under
+function versions 1.0 and 1.1, rules 4 and 5 take the complete copy, and
+the line is shown from it. Under function version 1.2 no copy is taken,
+and the line is shown black with normal DE and sync, as in rule 6. It is
+still counted in LINE_ERROR, and neither in UNDERFLOW nor in the underflow
+flag (FLAGS 7:6), so that the two counters tell a line whose complete copies
+failed from a line that had none. CRC_FAIL_A and CRC_FAIL_B
+count the failing copies of each path under every version.
 
 A line waits only for the paths that were admitted when its first copy
 started. A path that drops no longer holds up the selection of its lines. A
 result that comes after selection, or for a copy that no longer exists, is
-ignored. A copy that is still being written at selection is freed, and its
-writer discards the rest of that line. A line start or blank end that finds
-the path's previous copy still being written marks that copy incomplete. A
-line start for a line already selected is discarded. A word that finds its
-write queue full makes its line incomplete.
+ignored by the selection, though a failing one is still counted in
+CRC_FAIL_A or CRC_FAIL_B. A copy that is still being written at selection is
+freed, and its writer discards the rest of that line. A line start or blank
+end that finds the path's previous copy still being written marks that copy
+incomplete. A line start for a line already selected is discarded. A word
+that finds its write queue full makes its line incomplete.
 
 A path that is not admitted is not considered, so when the primary path is
 not admitted only rules 3, 5 and 6 apply, to the other path's copy. A
 complete copy whose result is missing counts as failed in rules 4 and 5.
-While no path is admitted there is no line to select, and the pixel ports
-are idle.
+While no path is admitted, every line is shown black with normal sync and
+counted as an underflow.
 
 At selection every copy of the line is freed except the one taken. A line
 shown black therefore holds no segment after its selection.
@@ -688,12 +685,12 @@ At every vertical blank the reference path is chosen again, as the admitted
 path whose vertical blanking starts first, or path A when both start in the
 same cycle or are admitted in the same cycle. A path admitted while the
 other admitted path is outside its vertical blank therefore becomes the
-reference at once. The output frame phase is
+reference at once. CONTROL takes effect when a vertical blank starts, and so
+already applies to the selection of line 767. The output frame phase is
 taken from the reference's line 0, 2,096 cycles after that line start. The
 choice is not revised at line 0, so a path whose line 0 comes a few cycles
-ahead of the reference's only waits that much longer for its deadline.
-CONTROL takes effect at the same point. The deadline then follows the
-output timing and does not move inside a frame.
+ahead of the reference's only waits that much longer for its deadline. The
+deadline then follows the output timing and does not move inside a frame.
 
 On the first admission after ``core_rst_n`` the output starts at the read of
 line 0, so that line has no horizontal sync and that frame no vertical sync
@@ -754,9 +751,8 @@ reference comes after the deadline     whose reference copy failed is counted
                                        counted and shown in the same way. From
                                        function version 1.2 on, both such
                                        lines are shown black (Section 9.3).
-                                       The late result is counted in
-                                       CRC_FAIL_A or CRC_FAIL_B and is
-                                       otherwise ignored.
+                                       The late result is handled as in
+                                       Section 9.3.
 The path behind the reference is       Its copy is freed at the deadline and
 still writing its copy at the          the rest of the line is discarded.
 deadline
