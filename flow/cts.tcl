@@ -208,6 +208,11 @@ set_mode func
 estimate_parasitics -placement
 set cells_before_repair [instance_names]
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists capture_sdc_file]} {
+    for {set round 1} {$round <= 3 && [pad_gray_buses $hold_margin] > 0} {incr round} {
+        estimate_parasitics -placement
+    }
+}
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 join_new_cells_to_fences $cells_before_repair

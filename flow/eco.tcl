@@ -23,11 +23,13 @@ set block [ord::get_db_block]
 proc worst_slacks {} {
     set setup 1e30
     set hold 1e30
-    foreach scene {func_ss func_ff shift_ss shift_ff} {
-        foreach {delay name} {max setup min hold} {
-            set path [find_timing_paths -scene $scene -path_delay $delay -sort_by_slack]
-            if {[llength $path] > 0} {
-                set $name [expr {min([set $name], [get_property [lindex $path 0] slack])}]
+    foreach mode [timed_modes] {
+        foreach corner {ss ff} {
+            foreach {delay name} {max setup min hold} {
+                set path [find_timing_paths -scene ${mode}_$corner -path_delay $delay -sort_by_slack]
+                if {[llength $path] > 0} {
+                    set $name [expr {min([set $name], [get_property [lindex $path 0] slack])}]
+                }
             }
         }
     }
@@ -77,6 +79,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $ele
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
     repair_timing -setup -setup_margin $eco_setup_margin
+    if {[info exists capture_sdc_file]} {
+        pad_gray_buses $eco_hold_margin
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # Cells that the repair left alone are locked, so that legalization

@@ -6,19 +6,30 @@
 # Modes and corners
 # ============================================================================
 
-# Both modes are timed at ss with maximum RC and at ff with minimum RC. The
+# A level that sets capture_sdc_file also times the capture cycles, with
+# scan_en low, as a third mode.
+proc timed_modes {} {
+    global capture_sdc_file
+    if {[info exists capture_sdc_file]} { return {func shift capture} }
+    return {func shift}
+}
+
+# Every mode is timed at ss with maximum RC and at ff with minimum RC. The
 # first set_mode takes over the default mode and drops its constraints, so
 # the SDC is read afresh, after the tree, with its port budgets counted
 # from the mean clock arrival.
 proc load_scenes {} {
-    global fast_lib slow_lib sram_lib build_dir sdc_file shift_sdc_file
+    global fast_lib slow_lib sram_lib build_dir sdc_file shift_sdc_file capture_sdc_file
     read_liberty $fast_lib
     set slow_name [file rootname [file tail $slow_lib]]
     set fast_name [file rootname [file tail $fast_lib]]
     set sram_name "[file rootname [file tail $sram_lib]]_lib"
 
+    set files [list func $sdc_file shift $shift_sdc_file]
+    if {[info exists capture_sdc_file]} { lappend files capture $capture_sdc_file }
+
     set ::clock_tree_built 1
-    foreach {mode file} [list func $sdc_file shift $shift_sdc_file] {
+    foreach {mode file} $files {
         set_mode $mode
         define_scene ${mode}_ss -mode $mode -liberty [list $slow_name $sram_name]
         define_scene ${mode}_ff -mode $mode -liberty [list $fast_name $sram_name]
@@ -62,7 +73,7 @@ proc extract_rc_corners {stage} {
         write_spef $build_dir/${stage}_$corner.spef
     }
     foreach corner {ss ff} {
-        foreach mode {func shift} {
+        foreach mode [timed_modes] {
             read_spef -corner ${mode}_$corner $build_dir/${stage}_$corner.spef
         }
     }
@@ -94,6 +105,122 @@ proc protect_sram_inputs {} {
 }
 
 # ============================================================================
+# Gray synchronizer pads
+# ============================================================================
+
+# In capture the first stage of each Gray synchronizer takes the pointer of
+# another domain, both on scan_clk, and the write pointers missed hold there
+# at ff. Hold repair pads single bits, which spread a bus past its 1.0 ns
+# skew limit in the functional mode. Each bus whose worst bit misses the
+# margin gets one more delay cell on every bit instead, and the pads and
+# their nets are kept from repair.
+
+# First-stage flops by the pointer register that feeds them
+proc gray_sinks {} {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(u_elastic_[ab][01])[./]u_sync_(write|read)_gray[./]stage_1\\?\[(\d+)\\?\]} \
+                [$inst getName] -> buffer pointer bit]} {
+            dict lappend sinks $buffer.${pointer}_gray [list $bit $inst]
+        }
+    }
+    return $sinks
+}
+
+proc iterm_pin {iterm} {
+    sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# The pads of one bit, from its D pin back, and the driver behind them
+proc gray_pads {iterm} {
+    set pads {}
+    while 1 {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match gray_pad_* [[$driver getInst] getName]]} {
+            return [list $pads $driver]
+        }
+        lappend pads [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+proc pad_gray_buses {margin} {
+    global gray_pad_cell
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set padded 0
+    set_mode capture
+    dict for {pointer sinks} [gray_sinks] {
+        set worst 1e30
+        foreach sink $sinks {
+            set pin [iterm_pin [[lindex $sink 1] findITerm D]]
+            foreach scene {capture_ss capture_ff} {
+                set path [lindex [find_timing_paths -to $pin -scene $scene -path_delay min] 0]
+                set worst [expr {min($worst, [get_property $path slack])}]
+            }
+        }
+        if {$worst >= $margin} { continue }
+
+        # A new pad goes ahead of the earlier ones, on the pointer's own net.
+        # The tool refuses to buffer a dont_touch cell's input, so the first
+        # pad is freed for the insertion.
+        set name gray_pad_[string map {. _} $pointer]
+        foreach sink $sinks {
+            lassign $sink bit inst
+            set head [$inst findITerm D]
+            set first [lindex [gray_pads $head] 0 end]
+            if {$first ne ""} {
+                set head [$first findITerm A]
+                unset_dont_touch [get_cells [$first getName]]
+            }
+            set box [$inst getBBox]
+            set pad [insert_buffer -buffer_cell $gray_pad_cell -load_pins [iterm_pin $head] \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name ${name}_$bit -net_name ${name}_$bit]
+            if {$first ne ""} { set_dont_touch [get_cells [$first getName]] }
+            set_dont_touch $pad
+            set_dont_touch [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
+        }
+        puts [format "gray pads: %s, worst capture hold %.3f ns, one %s more on each of %d bits" \
+            $pointer $worst $gray_pad_cell [llength $sinks]]
+        incr padded
+    }
+    set_mode func
+    return $padded
+}
+
+# Every bit of a bus must reach its pointer register through the same number
+# of pads. A repair buffer between the pointer register and the pads is
+# reported, and the Gray bus check judges the skew that it adds.
+proc check_gray_pads {stage} {
+    set faults {}
+    set buses [gray_sinks]
+    if {[dict size $buses] != 8} {
+        lappend faults "[dict size $buses] Gray pointer buses found, expected 8"
+    }
+    dict for {pointer sinks} $buses {
+        set counts {}
+        foreach sink $sinks {
+            lassign $sink bit inst
+            lassign [gray_pads [$inst findITerm D]] pads driver
+            if {$driver eq "NULL"} {
+                lappend faults "$pointer\[$bit\] has no driver"
+            } elseif {[string first "$pointer\[$bit\]" [string map {\\ {}} [[$driver getInst] getName]]] != 0} {
+                puts "gray pads: $pointer\[$bit\] reaches its pads through [[$driver getInst] getName]"
+            }
+            lappend counts [llength $pads]
+        }
+        if {[llength [lsort -unique $counts]] > 1} {
+            lappend faults "$pointer has [join $counts {, }] pads on its bits"
+        }
+        puts "gray pads: $pointer, [join $counts {, }] on its bits"
+    }
+    foreach fault $faults { puts "gray pads: $fault" }
+    if {[llength $faults] > 0} {
+        stage_failed "$stage has [llength $faults] faults on the Gray pointer buses"
+    }
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
@@ -118,10 +245,10 @@ proc group_slack {scene group delay} {
 proc write_stage_report {stage {notes {}}} {
     global build_dir
     set report_file [open $build_dir/$stage.rpt w]
-    set header [format "%-9s %-14s %9s %10s %6s %9s %10s %6s" \
+    set header [format "%-10s %-14s %9s %10s %6s %9s %10s %6s" \
         scene group setup_ns setup_tns fails hold_ns hold_tns fails]
     puts $report_file $header
-    foreach mode {func shift} {
+    foreach mode [timed_modes] {
         set_mode $mode
         set groups [lmap clock [all_clocks] { get_name $clock }]
         lappend groups all
@@ -132,7 +259,7 @@ proc write_stage_report {stage {notes {}}} {
                 if {$setup eq {} && $hold eq {}} { continue }
                 if {$setup eq {}} { set setup {0 0 0} }
                 if {$hold eq {}}  { set hold  {0 0 0} }
-                puts $report_file [format "%-9s %-14s %9.3f %10.3f %6d %9.3f %10.3f %6d" \
+                puts $report_file [format "%-10s %-14s %9.3f %10.3f %6d %9.3f %10.3f %6d" \
                     $scene [string map {{ } _} $group] {*}$setup {*}$hold]
             }
         }
@@ -160,15 +287,16 @@ proc write_stage_report {stage {notes {}}} {
 # to the lane clock muxes 1.37 ns. Design-rule repair and its counts run
 # with both free.
 proc with_scan_enable_free {body} {
-    foreach mode {func shift} {
+    foreach mode [timed_modes] {
         set_mode $mode
         unset_case_analysis [get_ports {scan_en scan_mode}]
     }
     set_mode func
     set status [catch {uplevel 1 $body} result]
-    foreach {mode value} {func 0 shift 1} {
+    foreach mode [timed_modes] {
         set_mode $mode
-        set_case_analysis $value [get_ports {scan_en scan_mode}]
+        set_case_analysis [dict get {func 0 shift 1 capture 1} $mode] [get_ports scan_mode]
+        set_case_analysis [dict get {func 0 shift 1 capture 0} $mode] [get_ports scan_en]
     }
     set_mode func
     return -code $status $result
@@ -204,7 +332,7 @@ proc cell_area {} {
 # endpoint, so such ports are left out. Any other endpoint stops the stage.
 proc check_timed_stage {stage} {
     set block [ord::get_db_block]
-    foreach mode {func shift} {
+    foreach mode [timed_modes] {
         set_mode $mode
         sta::redirect_string_begin
         check_setup -verbose -unconstrained_endpoints
@@ -226,6 +354,8 @@ proc check_timed_stage {stage} {
         }
     }
     set_mode func
+
+    if {"capture" in [timed_modes]} { check_gray_pads $stage }
 
     set faults [concat [check_macros] [check_supplies]]
     foreach fault [lrange $faults 0 19] { puts "fault: $fault" }

@@ -39,6 +39,11 @@ with_scan_enable_free {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists capture_sdc_file]} {
+    for {set round 1} {$round <= 3 && [pad_gray_buses $hold_margin] > 0} {incr round} {
+        estimate_parasitics -global_routing
+    }
+}
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 join_new_cells_to_fences $cells_before_repair
