@@ -30,6 +30,7 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include flow/compact.mk
 -include flow/eco2.mk
+-include flow/rel3.mk
 include scripts/checks.mk
 include scripts/trees.mk
 
@@ -111,7 +112,7 @@ mutant_proofs:
 # SIGNOFF_ARGS passes options to the runs, such as --record.
 SIGNOFF_ARGS =
 
-signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources compact_final
+signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources compact_final rel3_final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -119,7 +120,10 @@ signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources compact_final
 	$(MAKE) eco1_checks || status=1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) compact_checks || status=1; \
+	signoff run $(REL3_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) rel3_checks || status=1; \
+	$(MAKE) rel3_long_runs || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTHESIS_DIR) $(EQUIVALENCE_DIR) $(BUILD)/layout $(BUILD)/sim $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/compact
+	rm -rf $(SYNTHESIS_DIR) $(EQUIVALENCE_DIR) $(BUILD)/layout $(BUILD)/sim $(BUILD)/signoff $(BUILD)/eco1 $(BUILD)/compact $(BUILD)/rel3

@@ -9,9 +9,19 @@ COMPACT_CONFIG   = signoff/$(TOP)_compact.toml
 COMPACT_SETTINGS = flow/compact_settings.tcl
 COMPACT_SIGNOFF  = $(BUILD)/signoff/$(TOP)_compact
 
-# The compact level lays out release 1.1's netlist from synthesis.
-COMPACT_NETLIST  = $(ECO1_NETLIST)
-COMPACT_COMMON   = $(COMPACT_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_SDC)
+# The compact level lays out release 1.1's netlist from synthesis. Release
+# 3.0 runs the same rules with its own sources, netlist, settings and
+# folders given on the command line (flow/rel3.mk).
+COMPACT_NETLIST   = $(ECO1_NETLIST)
+COMPACT_SYNTH     = $(ECO1_SYNTH)
+COMPACT_RTL_FILES = $(ECO1_RTL_FILES)
+COMPACT_DESIGN    = $(ECO1_DESIGN)
+COMPACT_INPUTS    =
+
+# The floorplan check reads each settings file's own 'set' lines, so a level
+# whose settings source the compact ones names both.
+COMPACT_SETTINGS_FILES = $(COMPACT_SETTINGS)
+COMPACT_COMMON    = $(COMPACT_SETTINGS) $(LAYOUT_COMMON) $(LAYOUT_SDC) $(COMPACT_INPUTS)
 
 COMPACT_STAGES = floorplan pdn scan_swap place_global scan_stitch spare_cells place_detail cts_trial \
                  signal_trees cts clock_drive route_global route_detail eco finish
@@ -77,8 +87,8 @@ compact_final: $(COMPACT_NETLIST) $(COMPACT_LAYOUT)/final.gds
 compact_early: $(COMPACT_LAYOUT)/scan_stitch.def
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_LAYOUT)/scan_stitch.def --out $(COMPACT_SIGNOFF)_early
 
-compact_eq: RTL_FILES = $(ECO1_RTL_FILES)
-compact_eq: SYNTHESIS_DIR = $(ECO1_SYNTH)
+compact_eq: RTL_FILES = $(COMPACT_RTL_FILES)
+compact_eq: SYNTHESIS_DIR = $(COMPACT_SYNTH)
 compact_eq: EQUIVALENCE_NETLIST = $(COMPACT_LAYOUT)/scan_stitch.v
 compact_eq: EQUIVALENCE_DIR = $(COMPACT_DIR)/equiv
 compact_eq: $(COMPACT_LAYOUT)/scan_stitch.v $(COMPACT_NETLIST)
@@ -96,8 +106,8 @@ compact_checks:
 	status=0; \
 	for check in gray_bus_check four_state scan_shift; do \
 	    $(MAKE) $$check $(COMPACT_OLD) LAYOUT_DIR=$(COMPACT_LAYOUT) CHECKS_DIR=$(COMPACT_CHECKS) \
-	        GRAY_BUS_SPEF_DIR=$(COMPACT_SIGNOFF)/parasitics FOUR_STATE_DESIGN=$(ECO1_DESIGN) \
-	        RTL_FILES="$(ECO1_RTL_FILES)" || status=1; \
+	        GRAY_BUS_SPEF_DIR=$(COMPACT_SIGNOFF)/parasitics FOUR_STATE_DESIGN=$(COMPACT_DESIGN) \
+	        RTL_FILES="$(COMPACT_RTL_FILES)" || status=1; \
 	done; \
 	$(MAKE) compact_clock_report || status=1; \
 	$(MAKE) compact_tree_report || status=1; \
@@ -162,7 +172,7 @@ COMPACT_CHECK_DEF = $(or $(wildcard $(COMPACT_LAYOUT)/final.def),$(COMPACT_LAYOU
 
 compact_floorplan_check: $(COMPACT_LAYOUT)/spare_cells.odb
 	python3 scripts/check_floorplan.py --def $(COMPACT_CHECK_DEF) --sized-def $(COMPACT_LAYOUT)/scan_swap.def \
-	    --settings flow/settings.tcl --settings $(COMPACT_SETTINGS) --settings flow/spare_settings.tcl
+	    --settings flow/settings.tcl $(addprefix --settings ,$(COMPACT_SETTINGS_FILES)) --settings flow/spare_settings.tcl
 
 # ============================================================================
 # Hand-off views of the compact level

@@ -484,6 +484,34 @@ for {set round 1} {$round <= $tree_sizing_rounds} {incr round} {
     puts "trees: round $round, $resized cells sized up, $repeated repeaters and $split split buffers added"
     if {$resized + $repeated + $split == 0} { break }
 }
+
+# The gate that drives a tree's root net is outside the tree, and repair
+# leaves it alone because the trees are kept from repair. A level that sets
+# tree_root_driver_sizing sizes it up until the root and inverter inputs meet
+# the slew target.
+if {[info exists tree_root_driver_sizing] && $tree_root_driver_sizing} {
+    foreach {tree root} $trees {
+        set driver [driver_iterm $root]
+        if {$driver eq "NULL"} { continue }
+        set inst [$driver getInst]
+        estimate_parasitics -placement
+        while {[load_slew $inst] > $tree_slew_target} {
+            set master_name [[$inst getMaster] getName]
+            if {![regexp {^(.*_)([0-9]+)$} $master_name -> stem size]} { break }
+            set larger ""
+            foreach next {2 4 8 12 16} {
+                if {$next > $size && [$db findMaster $stem$next] ne "NULL"} {
+                    set larger $stem$next
+                    break
+                }
+            }
+            if {$larger eq ""} { break }
+            $inst swapMaster [$db findMaster $larger]
+            puts "trees: $tree root driver [$inst getName] sized from $master_name to $larger"
+            estimate_parasitics -placement
+        }
+    }
+}
 global_connect
 join_new_cells_to_fences $cells_before
 detailed_placement

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# rel3.mk   Release 3.0, the mended function in the compact outline
+# ----------------------------------------------------------------------------
+
+REL3_DIR      = $(BUILD)/rel3
+REL3_SRC      = $(REL3_DIR)/src
+REL3_SYNTH    = $(REL3_DIR)/synth
+REL3_LAYOUT   = $(REL3_DIR)/layout
+REL3_CONFIG   = signoff/$(TOP)_rel3.toml
+REL3_DESIGN   = eco/design3.json
+REL3_SETTINGS = flow/rel3_settings.tcl
+REL3_SIGNOFF  = $(BUILD)/signoff/$(TOP)_rel3
+
+# The level's own file lists, which add a file to release 1.1's
+REL3_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REL3_DESIGN)"))["files"]))')
+REL3_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REL3_DESIGN)"))["bench"]["files"]))')
+REL3_NETLIST     = $(REL3_SYNTH)/$(TOP).v
+
+.PHONY: rel3_sources rel3_synth rel3_bench rel3_sim rel3_long_runs
+
+# ============================================================================
+# Patched RTL and testbench
+# ============================================================================
+
+# Release 1.1's patched copies are copied again and patched, so that neither
+# release 1.1's patches nor the frozen sources change.
+$(REL3_SRC)/rtl_applied: eco/rtl3.patch $(ECO1_SRC)/rtl_applied
+	rm -rf $(REL3_SRC)/rtl
+	mkdir -p $(REL3_SRC)
+	cp -r $(ECO1_SRC)/rtl $(REL3_SRC)/
+	patch -d $(REL3_SRC) -p1 --no-backup-if-mismatch --forward < eco/rtl3.patch
+	touch $@
+
+$(REL3_SRC)/tb_applied: eco/tb3.patch $(ECO1_SRC)/tb_applied
+	rm -rf $(REL3_SRC)/tb
+	mkdir -p $(REL3_SRC)
+	cp -r $(ECO1_SRC)/tb $(REL3_SRC)/
+	patch -d $(REL3_SRC) -p1 --no-backup-if-mismatch --forward < eco/tb3.patch
+	touch $@
+
+$(REL3_SRC)/applied: $(REL3_SRC)/rtl_applied $(REL3_SRC)/tb_applied
+	touch $@
+
+rel3_sources: $(REL3_SRC)/applied
+
+# ============================================================================
+# Synthesis and function
+# ============================================================================
+
+$(REL3_NETLIST): RTL_FILES = $(REL3_RTL_FILES)
+$(REL3_NETLIST): SYNTHESIS_DIR = $(REL3_SYNTH)
+$(REL3_NETLIST): $(REL3_SRC)/rtl_applied constraints/func.sdc tools/synth.tcl tools/tools.mk
+	mkdir -p $(REL3_SYNTH)
+	$(SYNTHESIZE) 2>&1 | tee $(REL3_SYNTH)/synth.log
+
+rel3_synth: $(REL3_NETLIST)
+
+rel3_bench: $(REL3_SRC)/applied
+	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(REL3_SIGNOFF)_bench
+
+# One bench run on the patched sources: make rel3_sim TEST=NAME
+rel3_sim: $(REL3_SRC)/applied
+	mkdir -p $(REL3_DIR)/sim
+	$(SIMULATE) $(KIT_MODELS) $(REL3_RTL_FILES) $(REL3_BENCH_FILES) +test=$(TEST) 2>&1 | tee $(REL3_DIR)/sim/$(TEST).log
+
+# The runs that need most of a frame, which the sign-off's bench leaves out
+# because its gate-level and mutant runs repeat every run many times
+REL3_LONG_RUNS = frame_wrap wander_late_leader trim_offset
+
+rel3_long_runs: $(REL3_SRC)/applied
+	mkdir -p $(REL3_DIR)/sim
+	status=0; \
+	for run in $(REL3_LONG_RUNS); do \
+	    log=$(REL3_DIR)/sim/$$run.log; \
+	    if $(SIMULATE) $(KIT_MODELS) $(REL3_RTL_FILES) $(REL3_BENCH_FILES) +test=$$run > $$log 2>&1 \
+	            && grep -q "^BENCH PASS" $$log; then \
+	        echo "$$run: pass"; \
+	    else \
+	        echo "$$run: FAIL"; tail -n 20 $$log; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Layout and checks
+# ============================================================================
+
+# The compact level's rules, run with release 3.0's sources, netlist,
+# settings and folders: make rel3_final, rel3_eq, rel3_checks, rel3_views
+# and the other compact_ targets under the rel3_ prefix.
+REL3_ARGS = COMPACT_DIR=$(REL3_DIR) \
+            COMPACT_SETTINGS=$(REL3_SETTINGS) \
+            COMPACT_SETTINGS_FILES="flow/compact_settings.tcl $(REL3_SETTINGS)" \
+            COMPACT_INPUTS="flow/compact_settings.tcl constraints/capture.sdc" \
+            COMPACT_CONFIG=$(REL3_CONFIG) \
+            COMPACT_SIGNOFF=$(REL3_SIGNOFF) \
+            COMPACT_NETLIST=$(REL3_NETLIST) \
+            COMPACT_SYNTH=$(REL3_SYNTH) \
+            COMPACT_RTL_FILES="$(REL3_RTL_FILES)" \
+            COMPACT_DESIGN=$(REL3_DESIGN)
+
+REL3_TARGETS = $(filter-out final,$(COMPACT_STAGES)) final early eq picture checks tree_report \
+               crosstalk_reading clock_report clock_report_estimated clock_report_parasitics \
+               floorplan_check views view_record view_plants
+
+.PHONY: $(addprefix rel3_,$(REL3_TARGETS))
+
+$(addprefix rel3_,$(REL3_TARGETS)): rel3_%: $(REL3_SRC)/applied
+	$(MAKE) compact_$* $(REL3_ARGS)
