@@ -8,15 +8,21 @@
 -- path-drop timeout. Time is replaced by orderings: the two sources stay
 -- within one line of each other, the reference source ends line N before
 -- its deadline and cannot start line N+2 before it, and the reader ends a
--- line before the next deadline. The non-reference path may still be
--- writing at the deadline. A frame has three active lines and one vertical
--- blanking line, a copy has two segments, and the stream has five, so
--- that copies overflow. A path drops at most twice in a run, and the
--- timeout drop is taken as a drop. The reader frees a copy after its last
--- segment, and segments are renamed after every step, so the lowest-free
--- order of allocation is left out.
+-- line before the next deadline, so no path starts a line that the reader
+-- has started. The non-reference path may still be writing at the
+-- deadline. A frame has three active lines and one vertical blanking line,
+-- a copy has two segments, and the stream has five, so that copies
+-- overflow. A path drops at most twice in a run, and the timeout drop is
+-- taken as a drop. The reader frees a copy after its last segment, and
+-- segments are renamed after every step, so the lowest-free order of
+-- allocation is left out.
+
+-- TAKE_BACK selects the allocation of function version 1.3, in which the
+-- reference takes the segments of the copy that the other path is writing.
+-- Set it false for the earlier rule, which drops the requester's own copy.
 
 const
+  TAKE_BACK     : true;
   PATHS         : 2;
   ACTIVE_LINES  : 3;
   FRAME_LINES   : 4;
@@ -104,6 +110,7 @@ var
   owner      : array [segment_t] of owner_t;
   reader     : reader_t;
   overflowed : boolean;
+  starved    : boolean;
   faults     : 0..FAULTS;
 
 -- ============================================================================
@@ -187,8 +194,7 @@ begin
   undefine copies[p][n].sequence;
 end;
 
-procedure allocate(p : path_t; n : line_t);
-var found : boolean;
+procedure take_segment(p : path_t; n : line_t; var found : boolean);
 begin
   found := false;
   for s : segment_t do
@@ -204,10 +210,51 @@ begin
       copies[p][n].held := copies[p][n].held + 1;
     endif;
   end;
+end;
+
+-- Path p is writing a copy that holds segments
+function writing(p : path_t) : boolean;
+begin
+  for m : line_t do
+    if copies[p][m].state = FILLING & copies[p][m].held > 0 then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+procedure allocate(p : path_t; n : line_t);
+var q : path_t;
+    found : boolean;
+    other_writing : boolean;
+begin
+  q := 1 - p;
+  other_writing := writing(q);
+  take_segment(p, n, found);
+
   if !found then
     overflowed := true;
-    release(p, n);
-    copies[p][n].state := LOST;
+    cover "reference short while the other path writes"
+      p = reference & other_writing;
+    if TAKE_BACK & p = reference & other_writing then
+      -- The request is served again in the next cycle. That retry is taken
+      -- here, because the other writer has no copy left to request for.
+      for m : line_t do
+        if copies[q][m].state = FILLING & copies[q][m].held > 0 then
+          release(q, m);
+          copies[q][m].state := LOST;
+        endif;
+      end;
+      take_segment(p, n, found);
+      assert found "reference retry finds no free segment";
+    else
+      release(p, n);
+      copies[p][n].state := LOST;
+    endif;
+  endif;
+
+  if p = reference & other_writing & copies[p][n].state = LOST then
+    starved := true;
   endif;
 end;
 
@@ -395,6 +442,12 @@ begin
   in_vblank[p] := false;
   if !admitted[p] then
     return;
+  endif;
+
+  -- Reader already on or past this line
+  if running & (reader.sequence = s & reader.busy
+                | reader.sequence != s & ahead_or_equal(reader.sequence, s)) then
+    error "line_start after the reader started the line";
   endif;
 
   -- Previous line cut off without line_done
@@ -787,6 +840,7 @@ ruleset first : path_t do
     msa_differ := false;
     running := false;
     overflowed := false;
+    starved := false;
     faults := 0;
     reader.busy := false;
     undefine reader.sequence;
@@ -831,6 +885,9 @@ invariant "a dropped path holds only selected copies"
   forall p : path_t do forall n : line_t do
     !admitted[p] -> (copies[p][n].state = EMPTY | copies[p][n].state = SELECTED)
   endforall endforall;
+
+invariant "no reference copy dropped while the other path writes"
+  TAKE_BACK -> !starved;
 
 liveness "the reader keeps going"
   !reader.busy;

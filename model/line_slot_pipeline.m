@@ -3,15 +3,17 @@
 -- ----------------------------------------------------------------------------
 --
 -- One step is 32 core cycles, so a line of 1,312 cycles is 41 steps, its
--- data 31 steps, the deadline 65 steps after path A's line start, and a
--- segment is read in 8 steps. Path A leads B by a fixed skew of 0 to 20
--- steps (0 to 640 cycles). Both paths stay admitted with A as reference.
--- The blank end comes 0 or 9 steps after the line start, and the reader may
--- run 8 steps (256 cycles) late. Segment requests within one step stand for
--- requests in one cycle. Left out: pixel words, the write queues and bank
--- arbitration, vertical blanking and admission, MSA comparison, path drop,
--- incomplete lines, and the lowest-free order of allocation (segments are
--- renamed after every step).
+-- data 31 steps, the deadline 65 steps after the reference's line start,
+-- and a segment is read in 8 steps. Path A leads B by a fixed skew of 0 to
+-- 20 steps (0 to 640 cycles). Both paths stay admitted. A is the reference,
+-- or B when it trails A by at most 4 steps, as when B is the reference and
+-- its line 0 comes less than 128 cycles after A's. The blank end comes 0 or
+-- 9 steps after the line start, and the reader may run 8 steps (256 cycles)
+-- late. Segment requests within one step stand for requests in one cycle.
+-- Left out: pixel words, the write queues and bank arbitration, vertical
+-- blanking and admission, MSA comparison, path drop, incomplete lines, and
+-- the lowest-free order of allocation (segments are renamed after every
+-- step).
 
 const
   LINE          : 41;
@@ -19,6 +21,7 @@ const
   DEADLINE      : 65;
   READ_SEGMENT  : 8;
   SKEW_MAX      : 20;
+  LEAD_SKEW_MAX : 4;
   EXTRA         : 8;
   COPY_SEGMENTS : 4;
   SEGMENTS      : 14;
@@ -73,6 +76,7 @@ var
   blank      : 0..9;
   extra      : 0..EXTRA;
   primary    : path_t;
+  reference  : path_t;
   time       : time_t;
   tag        : array [path_t] of tag_t;
   choosing   : array [path_t] of boolean;
@@ -86,6 +90,7 @@ var
   read_path  : path_t;
   read_black : boolean;
   started    : boolean;
+  primed     : boolean;
   warm       : boolean;
 
 -- ============================================================================
@@ -334,8 +339,11 @@ begin
 
     if position_now = 0 & (p = 0 | started) then
       if p = 0 then
-        warm := started;
         started := true;
+      endif;
+      if p = reference then
+        warm := primed;
+        primed := true;
       endif;
       tag[p] := next_tag(tag[p]);
       n := slot_of(tag[p]);
@@ -419,11 +427,11 @@ begin
   end;
 
   -- Reader: deadline, then one segment every READ_SEGMENT steps
-  read_start := warm & time = DEADLINE - LINE + extra;
+  read_start := warm & position(reference) = DEADLINE - LINE + extra;
   if reading then
     n := slot_of(read_tag);
     for k : part_t do
-      if time = (DEADLINE - LINE + extra + READ_SEGMENT * (k + 1)) % LINE then
+      if position(reference) = (DEADLINE - LINE + extra + READ_SEGMENT * (k + 1)) % LINE then
         if !read_black then
           alias s : copies[read_path][n].segment[k] do
             assert owner[s].valid & owner[s].path = read_path
@@ -452,7 +460,7 @@ begin
 
   if read_start then
     assert !reading "reader still on the line before";
-    read_tag := previous_tag(tag[0]);
+    read_tag := previous_tag(tag[reference]);
     n := slot_of(read_tag);
     if lines[n].state = PENDING then
       select(n);
@@ -488,15 +496,17 @@ endruleset;
 -- Start
 -- ============================================================================
 
-ruleset s : skew_t; b : 0..1; e : 0..1; first : path_t do
+ruleset s : skew_t; b : 0..1; e : 0..1; first : path_t; lead : path_t do
   startstate "reset"
   begin
-    skew := s;
+    reference := lead;
+    skew := (lead = 0 ? s : s % (LEAD_SKEW_MAX + 1));
     blank := b * 9;
     extra := e * EXTRA;
     primary := first;
     time := 0;
     started := false;
+    primed := false;
     warm := false;
     for p : path_t do
       tag[p] := 0;
