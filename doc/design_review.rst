@@ -592,3 +592,99 @@ layout yet and is listed in the run record of release 2.1.
        (40 in the third build) are cured with metal bridges, and the whole
        run's antenna check passed.
      - Sign-off antenna check and setup of the limiting path.
+
+7. Review of the mended function (release 3.0)
+==============================================
+
+The plan changes of function version 1.3 (specification, Sections 2.2, 2.3,
+5.4, 9.2 to 9.9, 10 and 11) were reviewed against the requirements and the
+plan alone, by working concrete cases through them. The review recomputed
+the figures of the trim (natural frequency 1/86.4 rad per line, damping
+0.741, peak error 35.3 cycles near line 94 for a base 700 ppm off, a base
+step of 810 ppm peaking at 41 cycles), the deadline margin, and the segment
+counts of Section 9.8 for skews of 0 to 656 cycles, and found them to hold.
+It also found the leader of the first frame and the numbering after a lost
+VB-ID as stated, for the skews and orders it tried. Its findings and what was
+done about each are listed below. An item marked open has no fix in release
+3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+   * - R30-1
+     - In the wander run the two sources send Mvid 4,777 and 4,780, 628 ppm
+       apart. With the base taken from the path of the copy shown, one
+       failed copy of the primary moves the word by 628 ppm, and a primary
+       that fails every other line moves it by about 630 ppm every line.
+     - moderate
+     - The base follows the primary path while it is admitted, and the
+       reference otherwise. A copy taken from the other path for a failed
+       line does not move it (Section 10).
+     - Bench run ``shown_word``, whose primary fails some lines, and the
+       bench's check of every word step against the law of Section 10.
+   * - R30-2
+     - In the first frame after the paths come up, the path ahead loses line
+       0's VB-ID. The later path's line 0 then starts the count and that
+       path leads the frame, so the path ahead holds each copy for its skew
+       plus the deadline. At 656 cycles of skew all 14 segments are in use.
+     - moderate
+     - Open. The reference's copies are kept, since it takes segments back
+       from the path ahead (Section 9.9), so each line is still shown from
+       the reference's copy, but the other path's copies are dropped for
+       that frame.
+     - None.
+   * - R30-3
+     - Both paths drop and are admitted again on a frame whose line 0 lies
+       more than about 784 cycles behind the output's own. The output's own
+       line 0 start then selects line 0 before the reference's copy is
+       complete, and line 0 is shown black and counted as an underflow.
+     - moderate
+     - Open. Release 2.0 shows the same line black. Only a rejoin off the
+       old line grid meets it.
+     - None. The scenario ``restart`` rejoins 656 cycles off the grid.
+   * - R30-4
+     - An access whose access phase falls before the synchronized release of
+       ``presetn`` waits with PREADY low, which the port table's "no wait
+       states" did not allow for.
+     - moderate
+     - The interface description, Section 1.4, gives the outcome.
+     - Bench run ``resets`` (scenario ``reset_apb``) makes an access in the
+       first cycle after the release. No scenario holds an access phase
+       across the release.
+   * - R30-5
+     - ``presetn`` is asserted within the setup window of the ``pclk`` edge
+       that ends a COMMIT's setup phase. The single flop that records the
+       reset state for the transfer decode can resolve late, and the commit
+       request and the load of the transfer register could then disagree.
+     - moderate
+     - Open. A second flop would close it, but would also delay the decode
+       after the release, which the first access after a release needs.
+     - None. A zero-delay run cannot show it.
+   * - R30-6
+     - A lane reset pulse of 2 ns. The write side of the buffer can leave
+       reset before the core side enters it, and then sees the read pointer
+       step back.
+     - minor
+     - The integration notes, Section 6, require a pulse of at least 40 ns.
+     - None.
+   * - R30-7
+     - A line with a lost VB-ID is not reported, but its CRC packet is still
+       judged against the last line that ended, so it would count in
+       CRC_FAIL_A or CRC_FAIL_B for a copy that never existed.
+     - minor
+     - Open. The RTL was not read against this case.
+     - None. ``vbid_lines`` does not check CRC_FAIL.
+   * - R30-8
+     - In R30-3's rejoin with the other path 1,312 cycles behind, its line 0
+       start comes after line 0 was selected, but inside the window in which
+       every line counts as ahead (Section 9.9), so an entry opens that only
+       the next frame's line 0 frees.
+     - minor
+     - Open. Only a rejoin at a full line of skew meets it.
+     - None.

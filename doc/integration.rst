@@ -207,31 +207,53 @@ budgets of the shift mode are in Section 7. Inputs are timed with a
 6. Resets
 =========
 
-Each reset is asserted asynchronously and released through two-flop reset
-synchronizers in the domains that it clears. The synchronizers are listed
-below. A lane reset and ``core_rst_n`` are combined ahead of the
-synchronizers of that lane's elastic buffer, and either one clears both
-sides of it.
+Each reset is released through two-flop reset synchronizers in the domains
+that it clears. The synchronizers are listed below with the way in which
+each reset is asserted. A lane reset and ``core_rst_n`` are combined ahead of
+the synchronizer of the write side of that lane's elastic buffer. The core
+side of the buffer takes the lane's synchronized reset as data, so it enters
+and leaves a lane reset on ``core_clk`` edges.
 
-=============  ====================================  ============================
-Reset          Synchronized on                       Clears
-=============  ====================================  ============================
-core_rst_n     core_clk                              the core units, the
-                                                     frequency word to
-                                                     626,349,397
-core_rst_n     pclk                                  APB end of the
-                                                     configuration handshake
-lane_X_rst_n   lane_X_clk                            lane X front end
-lane_X_rst_n   lane_X_clk and core_clk, combined     both sides of elastic
-or core_rst_n  with the other reset                  buffer X
-presetn        pclk                                  APB registers
-=============  ====================================  ============================
+==============  =============  ==============================  ===========================
+Reset           Synchronized   Clears                          Asserted
+                on
+==============  =============  ==============================  ===========================
+core_rst_n      core_clk       the core units, the frequency   at once
+                               word to 626,349,397, the core
+                               side of every elastic buffer
+core_rst_n      pclk           APB end of the configuration    at once
+                               handshake
+core_rst_n      pclk           copy of the status snapshot     on ``pclk`` edges
+lane_X_rst_n    lane_X_clk     lane X front end                at once
+lane_X_rst_n    lane_X_clk     write side of elastic buffer X  at once
+or core_rst_n
+lane_X_rst_n    core_clk       core side of elastic buffer X   on ``core_clk`` edges,
+                                                               from the lane's
+                                                               synchronized reset
+presetn         pclk           PREADY, PSLVERR, read data      at once
+                               register
+presetn         pclk           CONTROL, SLOT_TABLE_0 to 3      on ``pclk`` edges
+==============  =============  ==============================  ===========================
 
 The resets need no order among themselves, and each may be applied alone
 with the others released (design specification, Section 2.2). A release
-takes effect at the second rising edge of the synchronizer's clock. At power
-up the order below is recommended, so that no domain leaves reset on an
-unsettled clock:
+takes effect at the second rising edge of the synchronizer's clock. The core
+side of an elastic buffer enters a lane reset at the second ``core_clk`` edge
+after ``lane_X_rst_n`` is asserted, and leaves it two ``core_clk`` edges after
+the lane's own synchronizer releases it. A pulse on ``lane_X_rst_n`` must
+last at least 40 ns, so that the core side has entered the reset before the
+write side leaves it. A shorter pulse can let the write side see the read
+pointer step back, and the lane's overflow flag can then be set.
+
+CONTROL and SLOT_TABLE_0 to 3 take their defaults on ``pclk`` edges, so
+``pclk`` must run while ``presetn`` is asserted for them to be cleared during
+the reset. With ``pclk`` stopped they are cleared at the edges that release
+``presetn``. A COMMIT whose setup phase ends at the first ``pclk`` edge after
+``presetn`` is asserted is applied whole or not at all (interface
+description, Section 3).
+
+At power up the order below is recommended, so that no domain leaves reset
+on an unsettled clock:
 
 1. Hold all six resets low. The frequency word takes its reset value as soon as
    ``core_rst_n`` is low, with or without ``core_clk``, and the
@@ -274,7 +296,9 @@ Chains     Domain    Flops         Clock mux
 
 Chains 0 and 6 hold 961 flops and the other core chains 962. The 22
 chains hold 18,589 flops, which are all the registers of the block. The
-SRAMs are not in any chain.
+SRAMs are not in any chain. In release 3.0 the ``pclk`` domain holds one
+register more than in release 2.0 (the ``presetn`` state of the APB
+decode), so chain 21 is one flop longer.
 
 7.2 Entering shift
 ------------------
@@ -285,7 +309,7 @@ Shift is entered and left as follows:
    pass ``scan_clk`` and the reset synchronizer outputs are held inactive.
 2. Set ``scan_en`` to 1 and shift on ``scan_clk`` at up to 20 MHz (50 ns).
    The longest chain takes 962 cycles to load.
-3. Set ``scan_en`` to 0 for capture cycles on ``scan_clk``.
+3. Set ``scan_en`` to 0 for capture cycles on ``scan_clk`` (Section 7.4).
 4. To leave test, stop ``scan_clk``, set ``scan_mode`` to 0 and apply all
    six resets.
 
@@ -309,6 +333,36 @@ scan_in, lane data, APB     in      20.0       0.0       +22.427   +0.086
 scan_out, pixel ports,      out     20.0       0.0       +25.270   +0.446
 freq_*, APB
 ==========================  ======  =========  ========  ========  =======
+
+7.4 Capture timing
+------------------
+
+From release 3.0 on, capture cycles (``scan_mode`` 1, ``scan_en`` 0) are
+timed as a mode of their own on ``scan_clk`` at 50 ns, with the port budgets
+of Section 7.3, and the block's constraints hold a capture set beside those
+of the functional and shift modes. In capture the first stage of each Gray
+pointer synchronizer takes the pointer register of the other domain, both
+clocked by ``scan_clk``. Where the capture hold of such a bus would fail,
+the layout gives every bit of the bus the same delay cell, so that hold can
+be met there while the bus keeps its skew within 1.0 ns in the functional
+mode. No flop then needs to be masked in capture.
+
+Capture cycles are not timed in releases 1.0 to 2.1. On the routed release
+2.0 layout the first stage of the write pointer synchronizers misses hold in
+capture by up to 0.052 ns at ss and 0.135 ns at ff (5 and 15 of the 40
+first-stage flops, capture timing on the layout flow's own extraction). Up
+to release 2.1 the tester must therefore mask the 40 first-stage flops
+listed below in every capture cycle. In the netlist each is the scan flop
+whose instance name starts with the register name given.
+
+==============  =====================================================================
+Buffer          Flops to mask in capture
+==============  =====================================================================
+u_elastic_a0    ``u_sync_write_gray.stage_1[4:0]``, ``u_sync_read_gray.stage_1[4:0]``
+u_elastic_a1    ``u_sync_write_gray.stage_1[4:0]``, ``u_sync_read_gray.stage_1[4:0]``
+u_elastic_b0    ``u_sync_write_gray.stage_1[4:0]``, ``u_sync_read_gray.stage_1[4:0]``
+u_elastic_b1    ``u_sync_write_gray.stage_1[4:0]``, ``u_sync_read_gray.stage_1[4:0]``
+==============  =====================================================================
 
 8. SRAMs
 ========
@@ -735,3 +789,46 @@ here (21.59 to 11.87 mm2). And a change of this size in the line buffers
 needs more spares near them than release 2.0 carries: its points sit in
 about 550 x 220 um of the band, where a handful of clusters stand, and the
 patch needed 97 spares.
+
+
+15. Release 3.0
+===============
+
+Release 3.0 is function version 1.3 of the design specification, laid out
+anew from synthesis in the outline and floorplan of release 2.0 (Section 13).
+Ports, pins, the grid, the port budgets, test entry and the views' kinds are
+those of release 2.0. The differences that a chip team sees are listed below.
+
+================================  ===========================================
+Item                              Release 3.0
+================================  ===========================================
+ID register                       0x50440103, function version 1.3
+                                  (0x50440101 in release 2.0)
+Registers                         map, fields and reset values unchanged
+                                  (interface description, Section 2.1)
+Function                          line selection, frame phase and frequency
+                                  trim of the design specification,
+                                  Sections 5.4, 9 and 10. The synthesizer
+                                  must follow the line-to-line steps of the
+                                  word given in its Section 10.
+apb_prdata                        its register gated by the PSLVERR register
+                                  (interface description, Section 1)
+Lane resets                       the core side of each elastic buffer
+                                  enters and leaves a lane reset on
+                                  ``core_clk`` edges (Section 6)
+presetn                           CONTROL and SLOT_TABLE take their defaults
+                                  on ``pclk`` edges, so ``pclk`` must run
+                                  while ``presetn`` is asserted for them to
+                                  clear in the reset (Section 6)
+Transfers that meet a reset       a COMMIT that meets ``presetn`` is applied
+                                  whole or not at all, and a core-backed
+                                  read that meets ``core_rst_n`` returns the
+                                  whole value or PSLVERR with 0 (interface
+                                  description, Section 3)
+Constraints                       a capture set, ``constraints/capture.sdc``,
+                                  beside those of the functional and shift
+                                  modes
+Test                              capture is timed and no flop is masked in
+                                  capture (Section 7.4), and chain 21 is one
+                                  flop longer (Section 7.1)
+================================  ===========================================

@@ -9,8 +9,9 @@ Perak-DPRX ports and registers
 1. Ports
 ========
 
-Every output is driven by a register. Inputs are sampled by registers of
-their own clock, and the resets are asynchronous.
+Every output but ``apb_prdata`` is driven by a register. ``apb_prdata`` is
+its register gated by the PSLVERR register (Section 1.4). Inputs are sampled
+by registers of their own clock, and the resets are asynchronous.
 
 1.1 Lanes
 ---------
@@ -56,8 +57,8 @@ frame no vertical sync ahead of it. The timing then runs on, also while both
 paths are down, and follows the frame phase of the reference path, which is
 taken again at each vertical blank (Section 9.5 of the specification). A
 line without a complete copy, and every line while both paths are down, is
-shown with normal DE and sync and RGB 0. From release 2.1 on, so is a line
-with a complete copy but none that passed.
+shown with normal DE and sync and RGB 0. In release 2.1, so is a line with a
+complete copy but none that passed.
 
 1.3 Frequency word, core clock and reset
 ----------------------------------------
@@ -74,9 +75,10 @@ freq_strobe         out    1       core_clk      one-cycle pulse with a new word
 ==================  =====  ======  ============  ===============================
 
 The word is 626,349,397 after reset and always lies from 620,085,903 to
-636,291,451 (specification, Section 10). ``freq_strobe`` is high for one
-cycle in the cycle in which ``freq_word`` takes a new value, and once after
-reset.
+636,291,451. It changes at most once a line, and the steps that the
+synthesizer must follow are given in the specification, Section 10.
+``freq_strobe`` is high for one cycle in the cycle in which ``freq_word``
+takes a new value, and once after reset.
 
 1.4 APB
 -------
@@ -101,9 +103,11 @@ apb_pslverr         out    1       pclk          error, with the access phase
 Outside reset every access completes in its first access phase. A transfer
 takes effect at the end of its setup phase, and the state of the core reset
 is judged there, so a transfer whose setup phase falls in the first ``pclk``
-cycle after the synchronized release is served normally. PSLVERR is given for an
-address that is not in the map, a write to a read-only register, and the cases
-of Section 3. A failed write changes nothing. A failed read returns 0.
+cycle after the synchronized release is served normally. The release reaches
+the block two ``pclk`` edges after ``presetn`` rises, and an access whose
+access phase falls before it waits with PREADY low and is served in the first
+cycle after it. PSLVERR is given for an address that is not in the map, a
+write to a read-only register, and the cases of Section 3. A failed write changes nothing. A failed read returns 0.
 
 1.5 Test
 --------
@@ -189,16 +193,22 @@ Release  ID          Function version  Change of function
 2.0      0x50440101  1.1               none, compact outline
 2.1      0x50440102  1.2               lines of selection rules 4 and 5
                                        shown black
+3.0      0x50440103  1.3               line selection and frame phase
+                                       (specification, Sections 5.4 and
+                                       9), frequency trim (Section 10) and
+                                       reset crossings (Sections 2.2 and
+                                       11)
 =======  ==========  ================  =====================================
 
 In release 1.0 an access to offset 0x038 or 0x03C ends with PSLVERR, as for
 any address outside the map.
 
 A line that has a complete copy but none that passed (rules 4 and 5 of the
-specification, Section 9.3) is counted in LINE_ERROR. Up to function version
-1.1 it is shown from that copy. From function version 1.2 on it is shown
-black, and it is still counted in LINE_ERROR alone, so UNDERFLOW and FLAGS
-7:6 keep to lines without a complete copy under every version.
+specification, Section 9.3) is counted in LINE_ERROR. Under function
+versions 1.0, 1.1 and 1.3 it is shown from that copy. Under function version
+1.2 it is shown black, and it is still counted in LINE_ERROR alone, so
+UNDERFLOW and FLAGS 7:6 keep to lines without a complete copy under every
+version.
 
 2.2 Status and flags
 --------------------
@@ -231,8 +241,9 @@ clear them, and neither does a lane reset.
 At path skews above 656 cycles a copy whose CRC result comes after its
 deadline counts as missing, so LINE_ERROR also counts lines whose reference
 copy failed while the other path's copy passed. The segment overflow flag is
-then set when the path ahead of the reference finds no free segment. No
-field reports the skew itself (specification, Section 9.9).
+then set when a copy of the path ahead of the reference is dropped for lack
+of a free segment. No field reports the skew itself (specification, Section
+9.9).
 
 2.3 Configuration commit
 ------------------------
@@ -250,9 +261,11 @@ three ``pclk`` cycles after the commit's setup phase.
 
 Both ends of the handshake and the transfer register are reset by
 ``core_rst_n``, synchronized into ``pclk``, and never by ``presetn``. A
-``presetn`` alone therefore neither starts nor loses a commit, and the core
-keeps the last committed configuration while the APB registers return to
-their defaults.
+``presetn`` alone therefore never loses a commit, and the core keeps the last
+committed configuration while CONTROL and SLOT_TABLE return to their
+defaults. These registers and the transfer decode follow ``presetn`` on
+``pclk`` edges, so a commit is always decided from a whole, stable table
+(Section 3).
 
 3. Requests that meet
 =====================
@@ -278,6 +291,9 @@ sequence is under way                       is pending at the fourth ACT
                                             header is always used.
 A read of a core-backed register while      PSLVERR, read data 0.
 the core is in reset
+A read of a core-backed register whose      The whole value of the last
+setup phase ends as ``core_rst_n`` is       snapshot, or PSLVERR with read
+asserted                                    data 0.
 A read of a core-backed register while      The value of one recent snapshot
 its value changes                           of the whole status block is
                                             returned. All core-backed
@@ -289,6 +305,18 @@ commit                                      is not part of the commit under
                                             way.
 An access while ``presetn`` is asserted     Not accepted. PREADY is 0 while
                                             the APB logic is in reset, so no
-                                            transfer completes, and nothing is
-                                            written.
+                                            transfer completes. CONTROL and
+                                            SLOT_TABLE are set to their
+                                            defaults on the ``pclk`` edges
+                                            that follow, so no write is kept.
+A commit whose setup phase ends at the      The commit is applied whole, with
+first ``pclk`` edge after ``presetn`` is    the values written before
+asserted                                    ``presetn``, or not at all. PREADY
+                                            is 0 in its access phase, so the
+                                            transfer does not complete. After
+                                            the release CONTROL and
+                                            SLOT_TABLE read their defaults,
+                                            and values that are still needed
+                                            must be written and committed
+                                            again.
 ==========================================  ==================================

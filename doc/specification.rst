@@ -100,7 +100,7 @@ lane_a1_clk   67.5 MHz        14.81 ns          PHY of path A, lane 1
 lane_b0_clk   67.5 MHz        14.81 ns          PHY of path B, lane 0
 lane_b1_clk   67.5 MHz        14.81 ns          PHY of path B, lane 1
 pclk          50 MHz          20.0 ns           APB fabric
-scan_clk      20 MHz          50.0 ns           test controller, shift mode only
+scan_clk      20 MHz          50.0 ns           test controller, test modes only
 ============  ==============  ================  ==================================
 
 The lane clocks are mutually asynchronous and asynchronous to ``core_clk``
@@ -113,9 +113,22 @@ Every crossing between clock domains is listed in Section 11.
 2.2 Resets
 ----------
 
-Each clock domain has its own active-low reset. Each is asserted
-asynchronously and released through a two-flop reset synchronizer in its own
-domain. The effect of each reset applied alone is given below.
+Each clock domain has its own active-low reset, which is released through a
+two-flop reset synchronizer in the domain that it clears. ``core_rst_n``
+clears the registers behind its synchronizers at once when it is asserted,
+except the copy of the status snapshot in the ``pclk`` domain, which it clears
+on ``pclk`` edges. A lane reset clears its front end and the write side of its
+elastic buffer at once. The core side of that buffer takes the lane's
+synchronized reset as data, through a second two-flop synchronizer on
+``core_clk``, so it enters reset at the second ``core_clk`` edge after the lane
+reset is asserted and leaves it at the second ``core_clk`` edge after the
+lane's synchronized reset is released. ``core_rst_n`` still clears it at once.
+``presetn`` clears PREADY, PSLVERR and the read data register at once.
+CONTROL and SLOT_TABLE take their defaults on ``pclk`` edges while it is
+asserted, and the transfer decode also sees it only on ``pclk`` edges
+(interface description, Sections 2.3 and 3). The crossings between the reset
+domains are listed in Section 11. The effect of each reset applied alone is
+given below.
 
 =============  ===============================================================
 Reset          Effect when applied alone
@@ -156,6 +169,12 @@ replaced by ``scan_clk``, every reset synchronizer output is held inactive,
 and the 22 scan chains shift. Thirteen chains are on the core clock, two on
 each lane clock and one on ``pclk``. Their lengths and the order of entry are
 given in the integration description, Section 7.
+
+In the capture mode (``capture``), ``scan_mode`` is 1 and ``scan_en`` 0. Every
+clock is still ``scan_clk``, every reset synchronizer output is still held
+inactive, and every scan flop takes its functional input. Capture cycles are
+timed as a mode of their own, on ``scan_clk`` at 50 ns with the port budgets
+of the shift mode (integration description, Section 7.4).
 
 3. Lane coding
 ==============
@@ -261,20 +280,20 @@ which reaches the core through a synchronizer, one pulse in the core domain
 for each dropped write. The drop is carried as a toggle, so an even number of
 drops between two core clock edges cancels and is not reported. The
 synchronizer is held in reset with the core side, so the drops that come
-before the third rising edge of ``core_clk`` after a release of
-``core_rst_n`` (or of ``lane_X_rst_n``) set the flag only when their number
-is odd, and each drop after that edge sets it. Such drops need ``core_clk``
-stopped across the release while the lane runs: the write side then leaves
-reset at the second lane clock edge after the release, writes one entry at
-each later edge, and with the read side still in reset drops its eleventh
-write onward (for ``EB_DEPTH`` 10). With both clocks running at their rates,
-at most one lane clock edge falls between two core clock edges, the read
-side leaves reset before the buffer fills, and no drop is lost. The
-core side shows the oldest entry in a head
-register whenever the buffer is not empty, and a read removes it. Pointers
-are compared in Gray code straight from the synchronizers. The read pointer
-counts entries copied into the head register, so with the core side stopped
-the buffer holds ``EB_DEPTH`` + 1 words before it drops a write.
+before the third rising edge of ``core_clk`` after a release of ``core_rst_n``
+(or of the lane's synchronized reset, Section 2.2) set the flag only when
+their number is odd, and each drop after that edge sets it. Such drops need
+``core_clk`` stopped across the release while the lane runs: the write side
+then leaves reset at the second lane clock edge after the release, writes one
+entry at each later edge, and with the read side still in reset drops its
+eleventh write onward (for ``EB_DEPTH`` 10). With both clocks running at their
+rates, at most one lane clock edge falls between two core clock edges, the
+read side leaves reset before the buffer fills, and no drop is lost. The core
+side shows the oldest entry in a head register whenever the buffer is not
+empty, and a read removes it. Pointers are compared in Gray code straight from
+the synchronizers. The read pointer counts entries copied into the head
+register, so with the core side stopped the buffer holds ``EB_DEPTH`` + 1
+words before it drops a write.
 
 4.2 Path deskew
 ---------------
@@ -336,8 +355,8 @@ raw word n the word in which the K28.5 that completes the lock starts.
   waits in the buffer while its lane loses lock is still counted once the
   core reads it, and a word that is never read again is not counted.
 * A write that the full buffer drops (Section 4.1) is never read and does not
-  count. A word that is in the buffer when ``lane_X_rst_n`` or ``core_rst_n``
-  is asserted is discarded without being counted, and so is a word that the
+  count. A word that is in the buffer when its core side enters reset
+  (Section 2.2) is discarded without being counted, and so is a word that the
   front end delivers while the write side is still in reset.
 * The deskew reads every word that reaches the head of the buffer, while it
   searches and while a lane is not locked as well (Section 4.2), so every
@@ -436,8 +455,13 @@ An active line is complete when at least 1,152 data pairs follow its BE.
 Pairs after the 1,152nd are ignored. Its pixel data ends early at any control
 pair other than SF, or at a pair error, and the line is then incomplete. An
 incomplete line is not offered for display. A line whose VB-ID, Mvid or Maud
-pair has a pair error still counts in the line number, with the vertical
-blanking flag of the line before it, and is not written.
+pair has a pair error still counts in the line number and is not written. A
+line that has lost its VB-ID pair takes the vertical blanking flag of the line
+before it until a BE comes in it. Only an active line has a BE, so a line that
+follows a vertical blanking line, has lost its VB-ID pair and carries a BE is
+line 0, and the next line is line 1. A line with the no-video flag, a frame
+error or a VB-ID pair error is not reported to the line buffer (Section 8),
+and it leaves the path's copies of the other lines as they are.
 
 6. Packets
 ==========
@@ -602,17 +626,21 @@ Each path writes its copy of each active line. When a writer reaches word 0,
 allocator serves one request per cycle. When both paths request in the same
 cycle, path A is served in that cycle and path B in the next. A writer whose
 request finds no free segment drops its copy of the line, frees the segments
-that the copy already holds, and sets the stream's overflow flag. Each writer
-passes its words through a four-word queue to the banks. A per-bank arbiter
-gives a bank to path A when both queue heads address it, and path B writes
-one cycle later.
+that the copy already holds, and sets the stream's overflow flag. The
+reference path's writer is the exception while the other path is writing a
+copy that holds segments. That copy is dropped instead, its segments are
+freed, the overflow flag is set, and the reference's writer asks again in the
+next cycle. Each writer passes its words through a four-word queue to the
+banks. A per-bank arbiter gives a bank to path A when both queue heads address
+it, and path B writes one cycle later.
 
 9.3 Copy selection
 ------------------
 
 Copies are paired by line number. A path's CRC result for line N is one of
 pass, fail or missing. It is missing when the path reports the end of the
-horizontal blanking after line N (the BE of line N+1) with no result for line
+horizontal blanking of its next reported line (the BE of line N+1, or of a
+later line when the lines between are not reported) with no result for line
 N, and at the deadline of Section 9.4 when no result has come by then.
 
 The copy of line N is selected one cycle after the last admitted path's
@@ -630,14 +658,16 @@ result is known, or at the deadline, whichever comes first:
    underflow.
 
 The function version is read in the ID register, and that of each release
-is listed with the ID values (interface description, Section 2.1). Under
-function versions 1.0 and 1.1, rules 4 and 5 take the complete copy, and
-the line is shown from it. Under function version 1.2 no copy is taken,
-and the line is shown black with normal DE and sync, as in rule 6. It is
-still counted in LINE_ERROR, and neither in UNDERFLOW nor in the underflow
+is listed with the ID values (interface description, Section 2.1). This
+document gives function version 1.3 (release 3.0). Releases 1.0 to 2.1 keep
+the earlier line selection, frame phase, frequency trim and reset crossings.
+Under function versions 1.0, 1.1 and 1.3, rules 4 and 5 take the complete
+copy, and the line is shown from it. Under function version 1.2 no copy is
+taken, and the line is shown black with normal DE and sync, as in rule 6. It
+is still counted in LINE_ERROR, and neither in UNDERFLOW nor in the underflow
 flag (FLAGS 7:6), so that the two counters tell a line whose complete copies
-failed from a line that had none. CRC_FAIL_A and CRC_FAIL_B
-count the failing copies of each path under every version.
+failed from a line that had none. CRC_FAIL_A and CRC_FAIL_B count the failing
+copies of each path under every version.
 
 A line waits only for the paths that were admitted when its first copy
 started. A path that drops no longer holds up the selection of its lines. A
@@ -646,8 +676,10 @@ ignored by the selection, though a failing one is still counted in
 CRC_FAIL_A or CRC_FAIL_B. A copy that is still being written at selection is
 freed, and its writer discards the rest of that line. A line start or blank
 end that finds the path's previous copy still being written marks that copy
-incomplete. A line start for a line already selected is discarded. A word
-that finds its write queue full makes its line incomplete.
+incomplete. A line start for a line already selected, or for a line whose
+read has started, is discarded. This holds for the reference path as well
+(Section 9.9). A word that finds its write queue full makes its line
+incomplete.
 
 A path that is not admitted is not considered, so when the primary path is
 not admitted only rules 3, 5 and 6 apply, to the other path's copy. A
@@ -686,18 +718,54 @@ path whose vertical blanking starts first, or path A when both start in the
 same cycle or are admitted in the same cycle. A path admitted while the
 other admitted path is outside its vertical blank therefore becomes the
 reference at once. CONTROL takes effect when a vertical blank starts, and so
-already applies to the selection of line 767. The output frame phase is
-taken from the reference's line 0, 2,096 cycles after that line start. The
-choice is not revised at line 0, so a path whose line 0 comes a few cycles
-ahead of the reference's only waits that much longer for its deadline. The
-deadline then follows the output timing and does not move inside a frame.
+already applies to the selection of line 767.
+
+The output frame phase is taken from a line 0. The frame start comes 2,096
+cycles after that line start, and the reference's line 0 starts this count.
+While the reference is still in its vertical blank, the other admitted path's
+line 0 starts the count as well. The reference's next active line then
+decides as listed below, in cycles after the other path's line 0.
+
+=========================  ==================================================
+Reference's next active    Outcome
+line
+=========================  ==================================================
+Line 0, less than 128      The count starts again from it and the reference
+cycles later               is kept, so a path whose line 0 comes a few cycles
+                           ahead of the reference's only waits that much
+                           longer for its deadline.
+Line 0, 128 to 1,439       The other path becomes the reference, and the
+cycles later               frame keeps the phase of its line 0.
+None 1,440 cycles later    The count is stopped, and the reference's line 0
+                           starts it again.
+Not line 0, because its    Before the output's first line since the paths
+line 0 was lost (Section   came up, the other path becomes the reference and
+5.4)                       the frame keeps the phase of its line 0. Otherwise
+                           the count is stopped, and the output keeps its own
+                           timing through that frame.
+=========================  ==================================================
+
+The first frame after the paths come up is therefore led by the path whose
+line 0 comes first, also when that path was admitted second, within the
+other path's vertical blank. Line 0 starts less than 128 cycles apart leave
+the lead with the reference chosen at the vertical blank, and starts 1,440
+cycles or more apart are covered in Section 9.9. From the next vertical blank
+on, the reference is chosen as above. The deadline follows the output timing
+and does not move inside a frame.
+
+At the frame start the output counters are placed at the first pixel of line
+0. Counters that have already started line 0 on their own are not moved
+back, so line 0 is read once and shown whole. They hold at the last pixel of
+line 0's horizontal blanking for as many cycles as they ran ahead, so line 1
+starts on the new frame phase and line 0's line period is longer by that
+number of cycles.
 
 On the first admission after ``core_rst_n`` the output starts at the read of
 line 0, so that line has no horizontal sync and that frame no vertical sync
 ahead of it. The output keeps running on its own timing when both paths
 drop. When a path is admitted again on a frame that lies off the old line
-grid, the new frame phase moves line 0, and the line being shown at that
-point is cut short (its DE runs on into line 0).
+grid, the new frame phase moves line 0. A line other than line 0 that is
+being shown at that point is cut short (its DE runs on into line 0).
 
 9.6 MSA comparison
 ------------------
@@ -723,84 +791,148 @@ holds its word.
 -------------
 
 At most 12 of the 14 segments are in use over path skews of 0 to 656 cycles,
-with the CRC at the end of blanking and each line's data spread over 977
-cycles. With 256 cycles of extra delay the count is 13. The count is checked
-by the line-slot models (``model/``) and by the wander and crc_errors
-scenarios of the testbench, with the overflow flag watched. The models
-select as function version 1.1 does. Under version 1.2 a line of rules 4 and
-5 frees its copies at selection instead of during its read, which can only
-lower the count.
+with the earlier path as the reference, the CRC at the end of blanking and
+each line's data spread over 977 cycles. Section 9.5 makes the earlier path
+the reference from the first frame on, except where the two line 0 starts are
+less than 128 cycles apart. The earlier path's copies are then held at most
+128 cycles longer, which lies within the 256 cycles of extra delay for which
+the count is 13. The count is checked by the line-slot models (``model/``) and
+by the wander and crc_errors scenarios of the testbench, with the overflow
+flag watched. The models select as function versions 1.1 and 1.3 do. Under
+version 1.2 a line of rules 4 and 5 frees its copies at selection instead of
+during its read, which can only lower the count.
 
 9.9 Path skew past half a line
 ------------------------------
 
 The sizes of Section 12 cover path skews of 0 to 656 cycles. At larger skews
 both paths stay admitted, neither is dropped for its skew, and the reference
-is chosen as in Section 9.5. The rules of Section 9.3 still apply and give the
-outcomes below.
+is chosen as in Section 9.5. When the two line 0 starts are 1,440 cycles or
+more apart, the first frame after an admission keeps the reference chosen at
+the vertical blank, and from the next vertical blank on the path whose
+vertical blank starts first is the reference. The rules of Section 9.3 still
+apply and give the outcomes below.
 
 =====================================  ========================================
 Case                                   Outcome
 =====================================  ========================================
 The CRC result of the path behind the  The copy counts as missing. A line
 reference comes after the deadline     whose reference copy failed is counted
-                                       in LINE_ERROR and, up to function
-                                       version 1.1, shown from that copy.
-                                       Where the reference path has no
+                                       in LINE_ERROR and, except under
+                                       function version 1.2, shown from that
+                                       copy. Where the reference path has no
                                        complete copy, the other copy is
-                                       counted and shown in the same way. From
-                                       function version 1.2 on, both such
+                                       counted and shown in the same way.
+                                       Under function version 1.2 both such
                                        lines are shown black (Section 9.3).
                                        The late result is handled as in
                                        Section 9.3.
 The path behind the reference is       Its copy is freed at the deadline and
 still writing its copy at the          the rest of the line is discarded.
 deadline
-The path ahead of the reference finds  Its copy is dropped and the stream's
-no free segment                        segment overflow flag (FLAGS 5:4) is
-                                       set. The reference copy is shown.
+The path ahead of the reference finds  The copy of the path ahead is dropped,
+no free segment, or the reference      its segments are freed and the stream's
+finds none while the path ahead is     segment overflow flag (FLAGS 5:4) is
+writing a copy that holds segments     set. The reference's writer asks again
+                                       in the next cycle (Section 9.2), and
+                                       the reference copy is shown.
 =====================================  ========================================
 
 With the CRC at the end of blanking, results come after the deadline above
 2,096 - 1,312 = 784 cycles of skew, and with each line's data spread over 977
 cycles, copies are still being written above 1,119 cycles. No flag or STATUS
 field reports the skew itself. A writer writes only into the segments that it
-was given, and its queued words are discarded once its copy is freed, so no
-copy overwrites another and every line shown is one whole copy or black.
+was given, and its queued words are discarded once its copy is freed. Only
+the words of the freed copy are discarded, also when the path starts a new
+line in the cycle in which its copy of an earlier line is freed. No copy
+overwrites another, and every line shown is one whole copy or black.
 
 At skews of 2,096 cycles or more the path behind starts each line after that
 line's deadline. Such a start is discarded as in Section 9.3, so that path's
-copies take no part and every line is shown from the reference path. A path
-other than the reference therefore opens a line entry only for a line that
-the reader has not yet started, counting up to half a frame (384 lines) past
-the reader's line as ahead of it. Before the reader's first line after the
-paths come up, every line counts as ahead.
+copies take no part and every line is shown from the reference path. Every
+path, the reference included, therefore opens a line entry only for a line
+that the reader has not yet started, counting up to half a frame (384 lines)
+past the reader's line as ahead of it. Every line counts as ahead from the
+reference's start of line 0 until the frame start that it sets (Section 9.5),
+and from the time that both paths are down until the next frame start. A
+reference path whose line count or line grid falls behind the reader within
+a frame therefore takes no part in those lines, and they are shown from the
+other path.
 
 10. Pixel clock loop
 ====================
 
 The frequency word sets the synthesizer to f_core = word x 540 MHz / 2^32.
 The nominal 78.75 MHz is word 626,349,397, which is also the reset value.
-The word is computed as round(2^32 x Mvid / Nvid), with halves rounded up, by
-a sequential divider,
-from the MSA of the path that stream 0 is showing. Once per line the word is
-trimmed in proportion to stream 0's read phase error e, the number of cycles
-by which the reader's line start comes after the point 2,096 cycles after the
-reference path's line start: word = base + 1,024 x e. A late reader means a
-slow core clock, so the word rises.
+A base word is computed as round(2^32 x Mvid / Nvid), with halves rounded up,
+by a sequential divider, from the MSA of stream 0's primary path while it is
+admitted, and of the reference path otherwise. A line shown from the other
+path's copy because the primary's failed does not change the path. A change
+of the path, or an MSA accepted from it, starts the division again. The base can miss the pixel rate by about 700 ppm (the
+source's link clock, the pixel clock and the rounding of Mvid), so it starts
+the loop and the read phase then sets the word.
 
-The final word, trim included, is held to the range 620,085,903 (1% below
+At each phase report, once per active line, the word is trimmed by stream 0's
+read phase error e, the number of cycles by which the reader's line start
+comes after the point 2,096 cycles after the reference path's line start. The
+trim is proportional and integral::
+
+    integral = integral + 64 x e
+    word     = integral + 8,192 x e
+
+A late reader means a slow core clock, so the word rises. The word changes
+nine cycles after the report. The figures of the loop are given below, for
+one update per line of 1,312 cycles. The last three are from a per-line
+model of the loop with the frame phase taken again at each line 0.
+
+=======================================  ===================================
+Figure                                   Value
+=======================================  ===================================
+Proportional gain                        8,192 per cycle (13.1 ppm)
+Integral gain                            64 per cycle and line (0.10 ppm)
+Natural frequency                        1/86 rad per line
+Damping                                  0.75
+Peak error, base 700 ppm off             36 cycles, near line 95
+Error within 3 cycles                    from line 350
+Steady error                             0 (mean), within 1 cycle
+=======================================  ===================================
+
+The peak error leaves 92 of the 128 cycles of margin of Section 9.4. The line
+start that a path reports moves with the slot of its BS symbol by up to one
+MTP (9.3 cycles), which steps the word by up to about 120 ppm from one line
+to the next.
+
+An error beyond +-64 cycles comes from a change of reference path, not from
+the clock. Its proportional term is then limited to +-64 cycles (837 ppm),
+and the integral holds until the error is back within +-64. The reader
+returns to its deadline at about one cycle per line, or at the next vertical
+blank, where the frame phase is taken again.
+
+After ``core_rst_n`` the first base word accepted sets the integral and the
+word. A later base word moves the integral by its difference from the base
+before it, so the trim learned so far is kept and the word follows the MSA of
+the primary path. The word takes the new base at the next phase report. A
+change of primary path, or its drop, therefore changes the word once, at the
+next report, by the difference of the two paths' base words (up to about
+810 ppm at the clock offsets of the requirements, a phase excursion of up to
+about 41 cycles).
+
+The word and the integral are held to the range 620,085,903 (1% below
 nominal) to 636,291,451 (80.0 MHz, the frequency at which timing is closed).
-An MSA whose word falls outside this range does not change the word, so a
-source that boots in another mode can never stop or overspeed
-the core clock, and the elastic buffers keep draining while it changes mode.
-A trim that would leave the range is clamped to it. When both paths are down,
-the word is held, phase reports are ignored, and a new MSA only updates
-the base word. ``freq_strobe`` is a one-cycle pulse when the word takes a
-different value, and once in the first cycle after reset.
+An MSA whose word falls outside this range does not change the base word, so
+a source that boots in another mode can never stop or overspeed the core
+clock, and the elastic buffers keep draining while it changes mode. When both
+paths are down, phase reports are ignored and the word and the integral are
+held. A new MSA then moves the integral as above, and the word takes the new
+value once a path is up again.
 
-11. Clock-domain crossings
-==========================
+Sources send the MSA in vertical blanking, where there are no phase reports,
+so the word changes at most once a line. ``freq_strobe`` is a one-cycle pulse
+when the word takes a different value, and once in the first cycle after
+reset.
+
+11. Clock-domain and reset-domain crossings
+===========================================
 
 Every signal that crosses between clock domains is listed below.
 
@@ -813,7 +945,8 @@ Elastic buffer entries (x4)         lane to core   held, qualified by pointer
 Lane lock flag (x4)                 lane to core   two-flop sync, level
 Buffer overflow toggle (x4)         lane to core   two-flop sync, toggled
                                                    once per dropped write
-Lane reset copy (x4)                lane to core   reset synchronizer
+Lane reset copy (x4)                lane to core   two-flop sync of the lane's
+                                                   synchronized reset
 Core reset copy (x4, x1)            core to lane,  reset synchronizer
                                     core to pclk
 Configuration request toggle        pclk to core   two-flop sync
@@ -821,6 +954,88 @@ Configuration data                  pclk to core   held, qualified by toggle
 Configuration acknowledge toggle    core to pclk   two-flop sync
 Status request and data             core to pclk   toggle handshake, held data
 ==================================  =============  ===========================
+
+The registers fall into six reset domains:
+
+* core: the core units on the synchronized ``core_rst_n``,
+* read X: the core side of elastic buffer X,
+* write X: the write side of elastic buffer X, on the lane and core resets
+  combined,
+* front X: lane front end X, on the lane reset,
+* APB: PREADY, PSLVERR and the read data register (cleared at once), and
+  CONTROL and SLOT_TABLE (cleared on ``pclk`` edges), on ``presetn``,
+* core-pclk: the ``pclk`` end of the handshakes and the status snapshot copy,
+  on ``core_rst_n`` synchronized into ``pclk``.
+
+Every signal that crosses between reset domains is listed below with the
+reason why the crossing is safe.
+
+===========  ===========  ======================  ==============================
+From         To           Signals                 Why it is safe
+===========  ===========  ======================  ==============================
+read X       core, read   ``read_valid``,         Read X enters a lane reset on
+             side of the  ``read_locked``,        a ``core_clk`` edge, and the
+             other lane   ``overflow_event``      outputs are gated with the
+                                                  same reset net, so every path
+                                                  starts at a ``core_clk`` flop
+                                                  and is timed. Under
+                                                  ``core_rst_n`` both are
+                                                  cleared together.
+front X,     read X       Gray write pointer,     Two-flop synchronizers,
+write X                   lock flag, overflow     cleared with read X. The
+                          toggle                  pointer's step back to its
+                                                  reset value is not one Gray
+                                                  step, but it crosses on the
+                                                  same core edges as the reset
+                                                  request, and read X enters
+                                                  reset no later than the edge
+                                                  after the stale value could
+                                                  be loaded. Only when the
+                                                  request's first stage
+                                                  resolves late can one word of
+                                                  a stale, stable entry be
+                                                  read, just before the path
+                                                  drops, and its code error
+                                                  marks are then counted once
+                                                  more.
+front X      read X       lane X's synchronized   Two-flop synchronizer on
+                          reset                   ``core_clk``. The reset stays
+                                                  asserted until two lane clock
+                                                  edges after the release, so
+                                                  no pulse is missed.
+read X       write X      Gray read pointer       Its step back to the reset
+                                                  value comes while write X is
+                                                  already in reset (lane reset)
+                                                  or is being reset (core
+                                                  reset).
+core         read X,      ``core_rst_n``          Clears both sides and the
+             write X                              whole core at once.
+APB          core-pclk    transfer decode into    Taken from the ``presetn``
+                          the commit request and  state held on ``pclk`` edges
+                          the transfer gate,      and from registers that
+                          CONTROL and SLOT_TABLE  change only on ``pclk``
+                          into the transfer       edges, so a commit is whole
+                          register                or none.
+core-pclk    APB          core reset state,       One flop (PSLVERR) judges the
+                          BUSY and commit         core reset, and the read data
+                          acceptance into         port is gated with it. The
+                          PSLVERR, snapshot copy  copy changes only on ``pclk``
+                          into the read data      edges. The COMMIT read and
+                          register                the COMMIT write's PSLVERR
+                                                  are single bits.
+core,        core-pclk,   commit and snapshot     Both ends are cleared by
+core-pclk    core         toggles, transfer       ``core_rst_n``. The toggles
+                          register, snapshot      use two-flop synchronizers,
+                          register                and the data is held.
+APB,         ``presetn``  both resets             Cleared at once only while
+core-pclk    state flop                           both resets are asserted,
+                                                  when nothing that reads it
+                                                  runs.
+front X      write X      word, word valid, lock  Under a core reset alone the
+                          (same lane clock)       write side ignores its inputs
+                                                  until its release, which
+                                                  comes on a lane clock edge.
+===========  ===========  ======================  ==============================
 
 12. Sizes and margins
 =====================
@@ -1481,3 +1696,49 @@ the same twelve runs. They reach 97.0% of the patched RTL's lines and
 over all modules and 18 of 20 in control logic, with the same five
 survivors as release 1.0 (whole sign-off run of the ECO level at commit
 e3226c3).
+
+Release 3.0 patches release 1.1's copies again. Its testbench checks the
+frequency word against the law of Section 10 at every change, and adds the
+scenarios below. The first seven join the twelve runs: late_reference is
+run in past_deadline, skew_segments_a and skew_segments_b in segment_limits,
+novideo_copy and vbid_code_error in copy_selection, start_meets_free in
+lane_skew and shown_word in packets. The last three need most of a frame,
+with the sources' lines on their own pixel clock and ``core_clk`` following
+the frequency word, so each is a run of its own, made by ``make
+rel3_long_runs`` and not by the sign-off's bench, whose gate-level and mutant
+runs repeat every run many times.
+
+==================  =========================================================
+Scenario            What it shows
+==================  =========================================================
+late_reference      reference path A misses two BS after a slot table commit
+                    that meets its ACT sequence, so its line count falls two
+                    lines behind; its late line starts are discarded and
+                    every line is shown from path B with no underflow
+skew_segments_b     path B 2,533 cycles ahead of reference path A, with
+                    copies failing on either path; where the path ahead
+                    fails, the reference's passing copy is shown
+skew_segments_a     as skew_segments_b with path A 1,806 cycles ahead of
+                    reference path B
+novideo_copy        no-video flags and VB-ID pair errors on path A, with B's
+                    copies of the following lines failing, shown from A
+vbid_code_error     one code error in line 0's VB-ID of the path that leads
+                    the first frame, after which every line is shown on
+                    time from a passing copy
+start_meets_free    both links at +300 ppm, path A's line start in the cycle
+                    in which its copy of the line two before is freed, with
+                    B failing that line, shown whole from A
+shown_word          path A the reference with Mvid 4,779, primary B with
+                    Mvid 4,781, the trim on B's base and the word changing
+                    at most once a line, also over lines where B's copy
+                    fails and A's is shown
+frame_wrap          the output 35 cycles ahead of the reference at a frame
+                    wrap, line 0 shown whole with no underflow
+wander_late_leader  the wander conditions with the later path admitted
+                    first, no segment overflow and every line correct from
+                    line 753 of one frame to line 14 of the next
+trim_offset         links at -300 ppm and the pixel clock at +90 ppm, path B
+                    656 cycles behind, the read phase within 128 cycles of
+                    the deadline on every line and B's passing copies shown
+                    where A fails
+==================  =========================================================
