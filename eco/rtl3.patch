@@ -734,7 +734,7 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
              end else begin
                msa_rejected_event <= 1'b1;
              end
-@@ -124,31 +128,118 @@
+@@ -124,31 +128,104 @@
    // Phase trim
    // ==========================================================================
  
@@ -769,8 +769,6 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
 +    TRIM_LOAD,
 +    TRIM_COMPARE,
 +    TRIM_DECIDE,
-+    TRIM_REBASE,
-+    TRIM_SET,
 +    TRIM_ADD,
 +    TRIM_CLAMP,
 +    TRIM_APPLY
@@ -793,9 +791,7 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
 +  logic signed [7:0]  integral_step;
 +  logic signed [33:0] integral_sum;
 +  logic        [31:0] integral_bounded;
-+  logic signed [32:0] base_delta;
 +  logic signed [33:0] integral_moved;
-+  logic        [31:0] integral_rebased;
    logic signed [33:0] trimmed;
    logic        [31:0] clamped;
 -  logic               after_reset;
@@ -820,9 +816,7 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
 +      integral_step    <= '0;
 +      integral_sum     <= 34'(FREQ_WORD_NOMINAL);
 +      integral_bounded <= FREQ_WORD_NOMINAL;
-+      base_delta       <= '0;
 +      integral_moved   <= 34'(FREQ_WORD_NOMINAL);
-+      integral_rebased <= FREQ_WORD_NOMINAL;
 +      trimmed          <= 34'(FREQ_WORD_NOMINAL);
 +      clamped          <= FREQ_WORD_NOMINAL;
      end else begin
@@ -851,16 +845,8 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
 +        integral_bounded <= integral_sum[31:0];
 +      end
  
-+      // Integral moved by a new base, held to the word range
-+      base_delta     <= $signed({1'b0, base_word}) - $signed({1'b0, base_held});
-+      integral_moved <= $signed({2'b00, integral}) + 34'(base_delta);
-+      if (integral_moved < $signed({2'b00, FREQ_WORD_MIN})) begin
-+        integral_rebased <= FREQ_WORD_MIN;
-+      end else if (integral_moved > $signed({2'b00, FREQ_WORD_MAX})) begin
-+        integral_rebased <= FREQ_WORD_MAX;
-+      end else begin
-+        integral_rebased <= integral_moved[31:0];
-+      end
++      // Integral moved by a new base
++      integral_moved <= $signed({2'b00, integral}) + $signed({2'b00, base_word}) - $signed({2'b00, base_held});
 +
 +      // Word, held to its range
 +      trimmed <= {$signed({2'b00, integral[31:PROPORTIONAL_SHIFT]}) + 21'(proportional),
@@ -868,13 +854,18 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
        if (trimmed < $signed({2'b00, FREQ_WORD_MIN})) begin
          clamped <= FREQ_WORD_MIN;
        end else if (trimmed > $signed({2'b00, FREQ_WORD_MAX})) begin
-@@ -156,12 +247,111 @@
+@@ -156,12 +233,111 @@
        end else begin
          clamped <= trimmed[31:0];
        end
 +    end
 +  end
-+
+ 
+-      after_reset <= 1'b0;
+-      freq_strobe <= after_reset;
+-      if (!paths_down && (clamped != freq_word)) begin
+-        freq_word   <= clamped;
+-        freq_strobe <= 1'b1;
 +  // --------------------------------------------------------------------------
 +  // Sequencer
 +  // --------------------------------------------------------------------------
@@ -938,21 +929,16 @@ diff -ruN a/rtl/pixel_clock_loop.sv b/rtl/pixel_clock_loop.sv
 +            proportional <= '0;
 +            trim_state   <= TRIM_ADD;
 +          end else begin
-+            trim_state <= TRIM_REBASE;
++            if (integral_moved < $signed({2'b00, FREQ_WORD_MIN})) begin
++              integral <= FREQ_WORD_MIN;
++            end else if (integral_moved > $signed({2'b00, FREQ_WORD_MAX})) begin
++              integral <= FREQ_WORD_MAX;
++            end else begin
++              integral <= integral_moved[31:0];
++            end
++            base_held  <= base_word;
++            trim_state <= TRIM_IDLE;
 +          end
-+        end
-+
-+        TRIM_REBASE: trim_state <= TRIM_SET;
- 
--      after_reset <= 1'b0;
--      freq_strobe <= after_reset;
--      if (!paths_down && (clamped != freq_word)) begin
--        freq_word   <= clamped;
--        freq_strobe <= 1'b1;
-+        TRIM_SET: begin
-+          integral   <= integral_rebased;
-+          base_held  <= base_word;
-+          trim_state <= TRIM_IDLE;
 +        end
 +
 +        // Word
