@@ -43,6 +43,11 @@ compact 7       release 1.1   GDS           +0.917   0.000    +0.125    0      n
 compact 10      release 1.1   global route  n/a      n/a      n/a       1      n/a    1,020,519
 compact 11      release 1.1   GDS           +0.399   0.000    +0.090    0      0      1,021,868
 eco2 1          release 2.1   detail route  n/a      n/a      n/a       0      3      n/a
+rel3 1          release 3.0   GDS           +0.962   0.000    +0.123    0      n/a    1,043,196
+rel3 2          release 3.0   GDS           +0.975   0.000    +0.119    0      n/a    1,051,516
+rel3 3          release 3.0   GDS           +1.181   0.000    +0.080    0      n/a    1,050,474
+rel3 a147c8a    release 3.0   GDS           +1.057   0.000    +0.096    0      0      1,052,573
+rel3 5          release 3.0   global route  n/a      n/a      n/a       1      n/a    1,057,124
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -73,6 +78,12 @@ were read for their clock and crosstalk figures alone, and their folders
 were not kept. The figures left as n/a were not kept either. Trial 11's
 scripts are those of release 2.0, and its DRC count is that of the release
 clone's whole run, which built the same DEF.
+
+The runs named rel3 are the builds of release 3.0 (``rel3.rst``, Section 3),
+one build folder rebuilt by ``make rel3_final`` from its release's netlist.
+The row of a147c8a is the layout of the level's whole run, and rel3 5 the
+trial of driver sizing past the clock gates, which stopped at global
+route.
 
 The run named eco2 1 is the first build of release 2.1's metal-only change
 (``eco2.rst``), on the routed layout of release 2.0. It stopped after the

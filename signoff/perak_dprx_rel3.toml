@@ -150,7 +150,7 @@ needs   = ["build/rel3/src/rtl/apb_regs.sv"]
 name    = "open_scan_link"
 build   = "python3 tests/faults/open_scan_link.py build/rel3/layout"
 command = "make -o build/rel3/layout/final.v scan_shift LAYOUT_DIR=build/rel3/layout CHECKS_DIR=build/rel3/checks"
-says    = "pclk          621         0  FAIL"
+says    = "pclk          622         0  FAIL"
 needs   = ["build/rel3/layout/final.v", "build/rel3/layout/scan_chains.rpt"]
 
 [[fault]]
