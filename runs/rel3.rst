@@ -103,7 +103,10 @@ size, behind a ``clkbuf_8`` level that drives 0.128 pF at 0.345 ns of slew;
 the driver sizing of the clock drive stage stops at the gate. Build 5 let it
 size the drivers ahead of the gates: lane A1's latest sink fell to 2.962 ns
 at the clock drive stage, but the global route then left one gcell edge over
-capacity in stream 1's line buffer region, and the build was not kept.
+capacity in stream 1's line buffer region, far from lane A1 (usage 16 of
+15). Sizing past the gates for the lane clocks alone gave the same global
+route, byte for byte, so the core clock's sizing was not the cause. The build
+was not kept.
 
 4. Sign-off
 ===========
@@ -128,7 +131,9 @@ build 4 in this machine's build folder) ended as below. It was not made with
     SIGNOFF FAIL perak_dprx_rel3 (not signed off): 29 passed; failed: faults, record
 
 The open scan link fault expected chain 21 at 621 flops, one fewer than
-release 3.0's, and its text was corrected to 622 after the run. The late
+release 3.0's, and its text was corrected to 622 after the run. A run of
+the faults alone then passed 6 of 7, with late_clock_leaf open on its
+pending row. The late
 clock leaf fault's clean command is the clock report, which fails on lane
 A1. Figures of the run:
 
