@@ -179,7 +179,7 @@ Floorplan check            pass, 0 misses, chains at most 1,000 flops
 * No run with ``--record``, so the record check fails, and no release run.
 * The hand-off views and their record were not built for release 3.0.
 * Design review items R30-2, R30-3, R30-5, R30-7 and R30-8 are open.
-* ``make signoff`` of all levels in a clean clone was not run. Release 2.0
-  was rebuilt in this machine's build folder to its recorded DEF
-  (cc23972f...) before the flow changes of this release, which are kept
-  behind settings that only release 3.0 sets.
+* ``make signoff`` of all levels in a clean clone was not run. The flow
+  changes of this release are kept behind settings that only release 3.0
+  sets, and ``make compact_final`` with them rebuilt release 2.0 to its
+  recorded DEF (cc23972f...) in this machine's build folder.
