@@ -104,20 +104,19 @@ mutant_proofs:
 # Sign-off
 # ============================================================================
 
-# Every level from synthesis to GDS (release 1.0, the ECO of release 1.1 on
-# its routed database, and the compact outline of release 2.0), then each
-# level's whole run and the project's own checks on its layout. It stays
+# Every level laid out from synthesis (release 1.0, release 2.0 in the
+# compact outline and release 3.0), then each level's whole run and the
+# project's own checks on its layout. The ECO of release 1.1 and the
+# metal-only change of release 2.1 are left out (README, Release). It stays
 # outside CI. Each part runs even when an earlier one fails, so that one run
 # lists every miss.
 # SIGNOFF_ARGS passes options to the runs, such as --record.
 SIGNOFF_ARGS =
 
-signoff: synth $(LAYOUT_FINAL) eco1_final eco1_sources compact_final rel3_final
+signoff: synth $(LAYOUT_FINAL) eco1_sources compact_final rel3_final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1_checks || status=1; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) compact_checks || status=1; \
 	signoff run $(REL3_CONFIG) $(SIGNOFF_ARGS) || status=1; \
