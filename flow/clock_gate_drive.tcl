@@ -176,6 +176,7 @@ proc size_clock_drivers {args} {
         -rounds          3
         -clone           0
         -registers       0
+        -through_gates   0
     }
     array set option $args
     foreach name {-slew_scene -insertion_scene} {
@@ -222,9 +223,14 @@ proc size_clock_drivers {args} {
         foreach iterm $sink_pins {
             if {[scene_arrival [iterm_pin $iterm] $insertion_scene $clock] <= $option(-insertion_limit)} { continue }
             set driver [pin_driver $iterm]
-            while {$driver ne "NULL" && [llength [larger_sizes [[$driver getMaster] getName]]] == 0 \
-                       && [is_clock_repeater [$driver getMaster]]} {
-                set driver [pin_driver [$driver findITerm A]]
+            while {$driver ne "NULL" && [llength [larger_sizes [[$driver getMaster] getName]]] == 0} {
+                if {[is_clock_repeater [$driver getMaster]]} {
+                    set driver [pin_driver [$driver findITerm A]]
+                } elseif {$option(-through_gates) && [$driver findITerm GCLK] ne "NULL"} {
+                    set driver [pin_driver [$driver findITerm CLK]]
+                } else {
+                    break
+                }
             }
             if {$driver ne "NULL"} { dict set drivers [$driver getName] [list $driver $iterm] }
         }

@@ -67,10 +67,27 @@ proc cell_states {} {
     return $states
 }
 
+# A level that sets lane_drive_through_gates sizes, on the routed database,
+# the lane clock drivers ahead of the entry gates whose late sinks hang from
+# gates and gated roots already at their largest size. Sized at the clock
+# drive stage instead, they moved the global route enough to leave an edge
+# over capacity elsewhere.
+set lane_drive [expr {[info exists lane_drive_through_gates] && $lane_drive_through_gates}]
+
 set changed 0
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $electrical_before > 0} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $electrical_before > 0
+        || $lane_drive} {
     set pins_before  [net_pins]
     set cells_before [cell_states]
+
+    if {$lane_drive} {
+        source [file join [file dirname [info script]] clock_gate_drive.tcl]
+        foreach lane {lane_a0_clk lane_a1_clk lane_b0_clk lane_b1_clk} {
+            size_clock_drivers -slew_scene func_ff -insertion_scene func_ss -clock $lane \
+                -slew_limit $clock_drive_slew_target -insertion_limit $lane_drive_insertion_target \
+                -through_gates 1
+        }
+    }
 
     # Long routed nets, such as the SRAM outputs into the bank mux, can break
     # the slew and load limits that placement met, so limits come first.

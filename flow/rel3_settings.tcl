@@ -15,6 +15,17 @@ set netlist_file  $repo_dir/build/rel3/synth/perak_dprx.v
 set tree_root_driver_sizing  1
 
 # ============================================================================
+# Clock drivers
+# ============================================================================
+
+# Lane A1's latest sinks sat behind entry gates and gated roots at their
+# largest sizes, 0.09 ns over the lane limit. The ECO stage sizes the lane
+# drivers ahead of the gates until every lane sink arrives by 2.95 ns at ss,
+# 0.05 ns inside the limit for the difference of the extractions.
+set lane_drive_through_gates    1
+set lane_drive_insertion_target 2.95
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
