@@ -80,6 +80,8 @@ Build  Change                                             Setup    Hold     Resu
        sum (65 flops fewer)                                                 3.093 ns
 5      drivers ahead of clock gates sized for late lane   n/a      n/a      1 gcell edge
        sinks                                                                over, not kept
+6      as 5, in the ECO stage on the routed database      +1.057   +0.121   clean, lane A1
+                                                                            2.980 ns
 =====  =================================================  =======  =======  ===============
 
 Builds 1 and 2 left up to 0.88 ns of slew at the roots of the core reset trees.
@@ -92,9 +94,10 @@ since the mends add core flops. Two pipeline stages of the trim (65 flops)
 were folded into one registered sum, and build 4's core chains hold 995 to
 1,000 flops.
 
-Build 4 is the layout of this record (final DEF MD5 673f949f...). In it the
-capture pads went on seven of the eight Gray buses, one delay cell on each
-bit, and the stage check found every bus even.
+Build 6 is the layout of the second whole run (final DEF MD5 bb07dc7b...),
+and build 4 that of the first (673f949f...). In both the capture pads went on
+seven of the eight Gray buses, one delay cell on each bit, and the stage
+check found every bus even.
 
 Lane A1's latest sink arrives at 3.093 ns at ss on estimated wires (3.095
 on sign-off's extraction) against 3.0 ns. Its late sinks hang from entry
@@ -106,23 +109,26 @@ at the clock drive stage, but the global route then left one gcell edge over
 capacity in stream 1's line buffer region, far from lane A1 (usage 16 of
 15). Sizing past the gates for the lane clocks alone gave the same global
 route, byte for byte, so the core clock's sizing was not the cause. The build
-was not kept.
+was not kept. Build 6 sizes the same drivers in the ECO stage instead, on the
+routed database with the other cells locked and only the touched nets
+routed again (1,439 nets), until every lane sink arrives by 2.95 ns on the
+stage's own extraction. Lane A1's latest sink then arrives at 2.980 ns on
+estimated wires, but at 3.009 ns on sign-off's extraction, still 9 ps over
+the limit, and the layout tool's repair in that stage warned that
+neighbours could move the net of the pclk core reset tree's inverter by
+0.62 of the supply, which the crosstalk reading counts as a miss.
 
 4. Sign-off
 ===========
 
-The whole run (``signoff run signoff/perak_dprx_rel3.toml``, 3,071 s, on
-build 4 in this machine's build folder) ended as below. It was not made with
-``--record``.
+Two whole runs of ``signoff run signoff/perak_dprx_rel3.toml`` were made in
+this machine's build folder: the first on build 4 (3,071 s), the second on
+build 6 with ``--record``, which wrote the level's rows of
+``runs/signoff.csv``. Their ends:
 
 ::
 
-    PASS  crossings    12 of 12 items passed
-    PASS  equiv / rtl / gatesim / bench / coverage / mutants
-    PASS  slack        66 of 66 items passed
-    PASS  electrical   28 of 28 items passed
-    PASS  drc          3 of 3 items passed
-    PASS  lvs          10 of 10 items passed
+    first run, build 4
     FAIL  faults       5 of 7 items passed
             fail open_scan_link: the command exited with 2 and did not print
                  'pclk          621         0  FAIL'
@@ -130,31 +136,48 @@ build 4 in this machine's build folder) ended as below. It was not made with
     ERROR record       runs/signoff.csv has no row for perak_dprx_rel3
     SIGNOFF FAIL perak_dprx_rel3 (not signed off): 29 passed; failed: faults, record
 
+    second run, build 6, --record
+    OPEN  faults       6 of 7 items passed, 1136 s
+            fail late_clock_leaf: the command exited with 0 and did not print
+                 '3.0/0.5   miss'
+    FAIL  record       nothing fails under the pending row perak_dprx_rel3:record
+    SIGNOFF FAIL perak_dprx_rel3 (not signed off): 29 passed; failed: record; open: faults
+
 The open scan link fault expected chain 21 at 621 flops, one fewer than
-release 3.0's, and its text was corrected to 622 after the run. A run of
-the faults alone then passed 6 of 7, with late_clock_leaf open on its
-pending row. The late
-clock leaf fault's clean command is the clock report, which fails on lane
-A1. Figures of the run:
+release 3.0's, and its text was corrected to 622 after the first run; a run
+of the faults alone then passed 6 of 7, and the second run passed it. In the
+second run the record check failed only on its own pending row, written
+after the first run, which no longer had a failure under it; the row is
+removed. The late clock leaf fault reaches the clock report through release
+3.0's make wrapper, which calls the compact level's rule in a second make.
+Make does not hand ``-o`` to the second make, so in the sign-off's copy of
+the project, which lacks the earlier databases, it built the layout again
+from the floorplan (14 stages) and reported the clean tree. The wrapper must
+pass the files marked old. The rtl check noted that 103 of 57,869 compare
+points, all in the line buffers' free maps, rest on 20,000 random cycles and
+not on a proof. Figures of the second run:
 
 ==================================  ==============================
 Figure                              Value
 ==================================  ==============================
-Setup, func, ss / tt / ff           +1.338 / +3.717 / +4.417 ns
-Setup, shift and capture, ss        +8.074 ns
-Hold, every mode, ss / tt / ff      +0.440 / +0.194 / +0.090 ns
+Setup, func, ss                     +1.338 ns
+Hold, every mode, worst (ff)        +0.115 ns
 Mutants, all and control            26 of 30, 18 of 20
-Coverage, lines and branches        97.5%, 96.3%
-Power, workload                     177.6 mW
+Power, workload                     177.8 mW
 Cells from synthesis                65,782
 DRC markers                         0
 ==================================  ==============================
 
+The first run gave setup +1.338 / +3.717 / +4.417 ns at ss / tt / ff, hold
++0.440 / +0.194 / +0.090 ns in every mode, coverage 97.5% of lines and 96.3%
+of branches, and 177.6 mW.
+
 5. Project checks
 =================
 
-``make rel3_checks`` on build 4, with sign-off's parasitics where a check
-reads them:
+``make rel3_checks`` on build 6, with the second run's parasitics where a
+check reads them (on build 4 every check passed but the clock report, whose
+lane A1 read 3.093 ns estimated and 3.095 ns extracted):
 
 =========================  ==================================================
 Check                      Result
@@ -163,23 +186,26 @@ Gray buses                 pass, worst bit 2.084 ns and worst skew 0.468 ns
                            at ss (0.655 / 0.106 ns at ff)
 Four-state                 pass, 1,240 core cycles
 Scan shift                 pass, all 22 chains at their stitched lengths
-Clock report               miss: lane A1 latest sink 3.093 ns estimated,
-                           3.095 ns extracted, against 3.0 ns; core_clk
-                           3.943 / 3.995 ns, skew 0.581 / 0.588 ns
+Clock report               miss: lane A1 latest sink 2.980 ns estimated
+                           (pass) but 3.009 ns extracted, against 3.0 ns;
+                           core_clk 3.943 / 3.996 ns, skew 0.581 / 0.588 ns
 Tree report                pass, 16 trees, both extractions
-Crosstalk reading          pass, no warnings in 7 logs
+Crosstalk reading          miss: one warning in the ECO stage's log, the
+                           pclk core reset tree's inverter net at 0.62 of
+                           the supply against 0.333
 Floorplan check            pass, 0 misses, chains at most 1,000 flops
 =========================  ==================================================
 
 6. Not done
 ===========
 
-* Lane A1's insertion (Section 3) is open, and with it the clock report and
-  the late clock leaf fault.
-* No run with ``--record``, so the record check fails, and no release run.
-* The hand-off views and their record were not built for release 3.0.
+* Lane A1's insertion on sign-off's extraction (3.009 ns), the crosstalk
+  warning of the ECO stage and the late clock leaf fault's wrapper
+  (Sections 3 and 4) are open, with their pending rows.
+* No release run, and the hand-off views and their record were not built
+  for release 3.0.
 * Design review items R30-2, R30-3, R30-5, R30-7 and R30-8 are open.
 * ``make signoff`` of all levels in a clean clone was not run. The flow
   changes of this release are kept behind settings that only release 3.0
-  sets, and ``make compact_final`` with them rebuilt release 2.0 to its
-  recorded DEF (cc23972f...) in this machine's build folder.
+  sets, and ``make compact_final`` with them (at 416c812) rebuilt release
+  2.0 to its recorded DEF (cc23972f...) in this machine's build folder.

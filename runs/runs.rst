@@ -48,6 +48,7 @@ rel3 2          release 3.0   GDS           +0.975   0.000    +0.119    0      n
 rel3 3          release 3.0   GDS           +1.181   0.000    +0.080    0      n/a    1,050,474
 rel3 a147c8a    release 3.0   GDS           +1.057   0.000    +0.096    0      0      1,052,573
 rel3 5          release 3.0   global route  n/a      n/a      n/a       1      n/a    1,057,124
+rel3 416c812    release 3.0   GDS           +1.057   0.000    +0.121    0      0      1,055,470
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -81,9 +82,9 @@ clone's whole run, which built the same DEF.
 
 The runs named rel3 are the builds of release 3.0 (``rel3.rst``, Section 3),
 one build folder rebuilt by ``make rel3_final`` from its release's netlist.
-The row of a147c8a is the layout of the level's whole run, and rel3 5 the
-trial of driver sizing past the clock gates, which stopped at global
-route.
+The rows of a147c8a and 416c812 are the layouts of the level's two whole
+runs, and rel3 5 the trial of driver sizing past the clock gates at the
+clock drive stage, which stopped at global route.
 
 The run named eco2 1 is the first build of release 2.1's metal-only change
 (``eco2.rst``), on the routed layout of release 2.0. It stopped after the
