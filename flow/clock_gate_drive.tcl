@@ -153,6 +153,61 @@ proc room_for {inst master} {
 }
 
 # ============================================================================
+# Lone repeaters
+# ============================================================================
+
+# A clock buffer that every sink of the clock lies behind, and that is the
+# only load of the repeater above it, adds a stage and no branch. It is taken
+# out and its loads joined to the repeater above, which moves every sink by
+# the same time. Lone buffers inside the tree are left, since taking them out
+# would skew their branch against the others. Returns the removed buffers.
+proc remove_lone_repeaters {clock} {
+    set sinks [clock_sink_pins $clock]
+    set below [dict create]
+    set cells [dict create]
+    foreach iterm $sinks {
+        set driver [pin_driver $iterm]
+        while {$driver ne "NULL"} {
+            set master [$driver getMaster]
+            if {[is_clock_repeater $master]} {
+                dict incr below [$driver getName]
+                dict set cells [$driver getName] $driver
+                set driver [pin_driver [$driver findITerm A]]
+            } elseif {[is_clock_gate $master]} {
+                set driver [pin_driver [$driver findITerm CLK]]
+            } else {
+                break
+            }
+        }
+    }
+
+    set removed {}
+    dict for {name count} $below {
+        if {$count != [llength $sinks]} { continue }
+        set inst [dict get $cells $name]
+        if {[regexp {inv} [[$inst getMaster] getName]]} { continue }
+        set above [pin_driver [$inst findITerm A]]
+        if {$above eq "NULL" || ![is_clock_repeater [$above getMaster]]} { continue }
+        set input_net [[$inst findITerm A] getNet]
+        set loads [lmap load [$input_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1} { continue }
+
+        set output_net [output_net $inst]
+        set moved [lmap load [$output_net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        foreach load $moved {
+            $load disconnect
+            $load connect $input_net
+        }
+        puts "clock drive: $name ([[$inst getMaster] getName]), the only load of [$above getName],\
+              removed and its [llength $moved] loads joined to [$input_net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        lappend removed $name
+    }
+    return $removed
+}
+
+# ============================================================================
 # Driver sizing
 # ============================================================================
 

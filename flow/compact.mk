@@ -59,7 +59,8 @@ $(COMPACT_LAYOUT)/cts.odb:          flow/cts.tcl          $(COMPACT_LAYOUT)/sign
 $(COMPACT_LAYOUT)/clock_drive.odb:  flow/clock_drive.tcl  flow/clock_gate_drive.tcl $(COMPACT_LAYOUT)/cts.odb $(ROUTE_COMMON)
 $(COMPACT_LAYOUT)/route_global.odb: flow/route_global.tcl $(COMPACT_LAYOUT)/clock_drive.odb $(ROUTE_COMMON)
 $(COMPACT_LAYOUT)/route_detail.odb: flow/route_detail.tcl $(COMPACT_LAYOUT)/route_global.odb $(ROUTE_COMMON)
-$(COMPACT_LAYOUT)/eco.odb:          flow/eco.tcl          $(COMPACT_LAYOUT)/route_detail.odb $(ROUTE_COMMON)
+$(COMPACT_LAYOUT)/eco.odb:          flow/eco.tcl          $(COMPACT_LAYOUT)/route_detail.odb $(ROUTE_COMMON) \
+                                    flow/clock_common.tcl flow/clock_gate_drive.tcl tools/crosstalk_hook.tcl
 
 $(addprefix $(COMPACT_LAYOUT)/,$(addsuffix .odb,pdn scan_swap place_global scan_stitch spare_cells place_detail cts_trial signal_trees cts clock_drive route_global route_detail eco)): \
         $(COMPACT_LAYOUT)/%.odb: $(COMPACT_COMMON)

@@ -67,12 +67,87 @@ proc cell_states {} {
     return $states
 }
 
-# A level that sets lane_drive_through_gates sizes, on the routed database,
-# the lane clock drivers ahead of the entry gates whose late sinks hang from
-# gates and gated roots already at their largest size. Sized at the clock
-# drive stage instead, they moved the global route enough to leave an edge
-# over capacity elsewhere.
+# A level that sets lane_drive_through_gates takes out, on the routed
+# database, the lane clock buffers that are the only load of the repeater
+# above them, and then sizes the lane clock drivers ahead of the entry gates
+# whose late sinks hang from gates and gated roots already at their largest
+# size. Sized at the clock drive stage instead, they moved the global route
+# enough to leave an edge over capacity elsewhere.
 set lane_drive [expr {[info exists lane_drive_through_gates] && $lane_drive_through_gates}]
+
+# The repair warns, at its end, of nets ahead of set or reset pins that
+# switching neighbours could still flip, naming the worst. It cannot mend
+# those of the signal trees, which are kept from it. A level that sets
+# tree_crosstalk_sizing lets the repair run once more for each such tree
+# net, with the tree cell that drives it a step larger, until none is left
+# or the named net's driver has no larger size. Those checking runs are kept
+# in logs of their own, and the last repair is the one in this stage's log,
+# so that a warning left there is the one that counts.
+proc size_tree_driver {net_name} {
+    global tree_inverter_steps tree_cell_steps
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { return "" }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set old [[$driver getMaster] getName]
+    foreach steps [list $tree_inverter_steps $tree_cell_steps] {
+        set step [lsearch -exact $steps $old]
+        if {$step >= 0 && $step < [llength $steps] - 1} {
+            set new [lindex $steps [expr {$step + 1}]]
+            set keep [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
+            $driver swapMaster [[ord::get_db] findMaster $new]
+            $driver setDoNotTouch $keep
+            return [list [$driver getName] $old $new]
+        }
+    }
+    return ""
+}
+
+proc repair_design_for_trees {slew_margin cap_margin} {
+    global build_dir tree_crosstalk_sizing
+    set rounds 0
+    if {[info exists tree_crosstalk_sizing] && $tree_crosstalk_sizing} {
+        global tree_crosstalk_hook
+        source $tree_crosstalk_hook
+        set rounds 6
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        utl::redirectStringBegin
+        set status [catch {
+            with_scan_enable_free {
+                repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+            }
+        } result]
+        set text [utl::redirectStringEnd]
+        set round_log $build_dir/eco_crosstalk_$round.log
+        set channel [open $round_log w]
+        puts -nonewline $channel $text
+        close $channel
+        if {$status} { stage_failed "repair in crosstalk round $round: $result" }
+        set warning [crosstalk_warning $text]
+        if {[llength $warning] == 0} {
+            puts "eco: crosstalk round $round, no net left that neighbours could flip ($round_log)"
+            break
+        }
+        lassign $warning count net figure
+        set sized [size_tree_driver $net]
+        if {[llength $sized] == 0} {
+            puts "eco: crosstalk round $round, $net ($figure of the supply) has no tree driver to size ($round_log)"
+            break
+        }
+        lassign $sized inst old new
+        puts "eco: crosstalk round $round, $count net(s) flagged, $net at $figure of the supply:\
+              $inst sized from $old to $new ($round_log)"
+    }
+    with_scan_enable_free {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+}
 
 set changed 0
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $electrical_before > 0
@@ -83,6 +158,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $ele
     if {$lane_drive} {
         source [file join [file dirname [info script]] clock_gate_drive.tcl]
         foreach lane {lane_a0_clk lane_a1_clk lane_b0_clk lane_b1_clk} {
+            remove_lone_repeaters $lane
+        }
+        foreach lane {lane_a0_clk lane_a1_clk lane_b0_clk lane_b1_clk} {
             size_clock_drivers -slew_scene func_ff -insertion_scene func_ss -clock $lane \
                 -slew_limit $clock_drive_slew_target -insertion_limit $lane_drive_insertion_target \
                 -through_gates 1
@@ -92,9 +170,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $ele
     # Long routed nets, such as the SRAM outputs into the bank mux, can break
     # the slew and load limits that placement met, so limits come first.
     global_route -start_incremental
-    with_scan_enable_free {
-        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    }
+    repair_design_for_trees $slew_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     if {[info exists capture_sdc_file]} {
         pad_gray_buses $eco_hold_margin

@@ -105,5 +105,10 @@ REL3_TARGETS = $(filter-out final,$(COMPACT_STAGES)) final early eq picture chec
 
 .PHONY: $(addprefix rel3_,$(REL3_TARGETS))
 
+# Make does not hand -o to a second make, so a caller names the built files
+# that must not be made again in REL3_OLD, and the wrapper marks them old
+# there: make rel3_clock_report_estimated REL3_OLD=build/rel3/layout/final.odb
+REL3_OLD =
+
 $(addprefix rel3_,$(REL3_TARGETS)): rel3_%: $(REL3_SRC)/applied
-	$(MAKE) compact_$* $(REL3_ARGS)
+	$(MAKE) compact_$* $(REL3_ARGS) $(addprefix -o ,$(REL3_OLD))

@@ -14,14 +14,26 @@ set netlist_file  $repo_dir/build/rel3/synth/perak_dprx.v
 # The gates that drive the reset tree roots are sized with the trees.
 set tree_root_driver_sizing  1
 
+# On the routed database the repair of the ECO stage found the pclk core
+# reset tree's inverter net (inv_8, 621 um of wire to two branch buffers)
+# open to 0.62 of the supply from its neighbours, against 0.333, and cannot
+# mend a tree net. The ECO stage sizes such a net's tree driver up a step
+# until the repair finds none left (inv_12 cleared it in a trial on the
+# routed database of the second whole run).
+set tree_crosstalk_sizing    1
+set tree_crosstalk_hook      $repo_dir/tools/crosstalk_hook.tcl
+
 # ============================================================================
 # Clock drivers
 # ============================================================================
 
-# Lane A1's latest sinks sat behind entry gates and gated roots at their
-# largest sizes, 0.09 ns over the lane limit. The ECO stage sizes the lane
-# drivers ahead of the gates until every lane sink arrives by 2.95 ns at ss,
-# 0.05 ns inside the limit for the difference of the extractions.
+# Lane A1's latest sinks sat 0.09 ns over the lane limit, behind a root
+# buffer beside the pin whose only load was a second buffer 760 um away,
+# and behind entry gates and gated roots at their largest sizes. The ECO
+# stage takes out such lone buffers (0.353 ns off every lane A1 sink in a
+# trial on estimated wires), then sizes the lane drivers ahead of the gates
+# until every lane sink arrives by 2.95 ns at ss, 0.05 ns inside the limit
+# for the difference of the extractions.
 set lane_drive_through_gates    1
 set lane_drive_insertion_target 2.95
 

@@ -20,7 +20,8 @@ $(LAYOUT_DIR)/cts.odb:          flow/cts.tcl          $(LAYOUT_DIR)/place_detail
                                 flow/clock_common.tcl flow/core_clock.tcl
 $(LAYOUT_DIR)/route_global.odb: flow/route_global.tcl $(LAYOUT_DIR)/cts.odb          $(ROUTE_COMMON)
 $(LAYOUT_DIR)/route_detail.odb: flow/route_detail.tcl $(LAYOUT_DIR)/route_global.odb $(ROUTE_COMMON)
-$(LAYOUT_DIR)/eco.odb:          flow/eco.tcl          $(LAYOUT_DIR)/route_detail.odb $(ROUTE_COMMON)
+$(LAYOUT_DIR)/eco.odb:          flow/eco.tcl          $(LAYOUT_DIR)/route_detail.odb $(ROUTE_COMMON) \
+                                flow/clock_common.tcl flow/clock_gate_drive.tcl tools/crosstalk_hook.tcl
 
 $(LAYOUT_DIR)/final.odb: flow/finish.tcl $(LAYOUT_DIR)/eco.odb $(ROUTE_COMMON) $(LAYOUT_COMMON) $(LAYOUT_SDC)
 	LAYOUT_DIR=$(LAYOUT_DIR) \

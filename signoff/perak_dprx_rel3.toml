@@ -131,7 +131,8 @@ reason = "the status snapshot is held while its toggle crosses, and the APB side
 # ============================================================================
 
 # As for release 2.0, on release 3.0's layout, its parasitics and chains.
-# Each command marks its built input as old with -o.
+# Each command marks its built input as old with -o, or through REL3_OLD
+# where it reaches the layout through release 3.0's make wrapper.
 [[fault]]
 name    = "slow_gray_bit"
 build   = "python3 tests/faults/slow_gray_bit.py build/rel3/layout/final_ss.spef build/rel3/layout/final_ff.spef"
@@ -156,7 +157,7 @@ needs   = ["build/rel3/layout/final.v", "build/rel3/layout/scan_chains.rpt"]
 [[fault]]
 name    = "late_clock_leaf"
 build   = "make layout_fault FAULT=tests/faults/late_clock_leaf.tcl LAYOUT_DIR=build/rel3/layout FAULT_STAGE=final"
-command = "make -o build/rel3/layout/final.odb rel3_clock_report_estimated"
+command = "make rel3_clock_report_estimated REL3_OLD=build/rel3/layout/final.odb"
 says    = "3.0/0.5   miss"
 needs   = ["build/rel3/layout/final.odb"]
 
@@ -164,14 +165,14 @@ needs   = ["build/rel3/layout/final.odb"]
 [[fault]]
 name    = "turned_sram"
 build   = "python3 tests/faults/turned_sram.py build/rel3/layout/final.def u_line_buffer_1.u_bank0.u_macro"
-command = "make -o build/rel3/layout/final.odb -o build/rel3/layout/spare_cells.odb rel3_floorplan_check"
+command = "make rel3_floorplan_check REL3_OLD='build/rel3/layout/final.odb build/rel3/layout/spare_cells.odb'"
 says    = "MISS  u_line_buffer_1.u_bank0.u_macro in the south row, column 2 as S"
 needs   = ["build/rel3/layout/final.def", "build/rel3/layout/scan_swap.def"]
 
 [[fault]]
 name    = "missing_spare_cluster"
 build   = "python3 tests/faults/missing_spare_cluster.py build/rel3/layout/final.def"
-command = "make -o build/rel3/layout/final.odb -o build/rel3/layout/spare_cells.odb rel3_floorplan_check"
+command = "make rel3_floorplan_check REL3_OLD='build/rel3/layout/final.odb build/rel3/layout/spare_cells.odb'"
 says    = "MISS  spare cluster"
 needs   = ["build/rel3/layout/final.def", "build/rel3/layout/scan_swap.def"]
 
