@@ -606,7 +606,10 @@ counts of Section 9.8 for skews of 0 to 656 cycles, and found them to hold.
 It also found the leader of the first frame and the numbering after a lost
 VB-ID as stated, for the skews and orders it tried. Its findings and what was
 done about each are listed below. An item marked open has no fix in release
-3.0.
+3.0. The review runs (``make rel3_review_runs``) play the cases of R30-2, 3,
+7 and 8 on a further copy of release 3.0's testbench
+(``eco/tb3_review.patch``). All four fail on release 3.0 and are kept as
+listed misses, since the mends of function version 1.3 do not reach them.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +641,10 @@ done about each are listed below. An item marked open has no fix in release
        from the path ahead (Section 9.9), so each line is still shown from
        the reference's copy, but the other path's copies are dropped for
        that frame.
-     - None.
+     - Review run ``late_leader_first_frame`` (656 cycles of skew), a listed
+       miss. Every line is shown whole with no underflow, and stream 0 peaks
+       at 14 of 14 segments without overflow, but the run fails on R30-7's
+       count of the lost line 0's CRC packet.
    * - R30-3
      - Both paths drop and are admitted again on a frame whose line 0 lies
        more than about 784 cycles behind the output's own. The output's own
@@ -647,7 +653,11 @@ done about each are listed below. An item marked open has no fix in release
      - moderate
      - Open. Release 2.0 shows the same line black. Only a rejoin off the
        old line grid meets it.
-     - None. The scenario ``restart`` rejoins 656 cycles off the grid.
+     - Review run ``rejoin_far_behind`` (900 cycles behind), a listed miss.
+       Line 0 is shown whole but counted in LINE_ERROR, because it is
+       selected before its CRC result arrives. A probe of the same case
+       found the line error from about 800 cycles, and a black line 0 with
+       an underflow from 1,100 cycles.
    * - R30-4
      - An access whose access phase falls before the synchronized release of
        ``presetn`` waits with PREADY low, which the port table's "no wait
@@ -665,7 +675,7 @@ done about each are listed below. An item marked open has no fix in release
      - moderate
      - Open. A second flop would close it, but would also delay the decode
        after the release, which the first access after a release needs.
-     - None. A zero-delay run cannot show it.
+     - None. A zero-delay run cannot show it, and no other check was made.
    * - R30-6
      - A lane reset pulse of 2 ns. The write side of the buffer can leave
        reset before the core side enters it, and then sees the read pointer
@@ -678,8 +688,13 @@ done about each are listed below. An item marked open has no fix in release
        judged against the last line that ended, so it would count in
        CRC_FAIL_A or CRC_FAIL_B for a copy that never existed.
      - minor
-     - Open. The RTL was not read against this case.
-     - None. ``vbid_lines`` does not check CRC_FAIL.
+     - Open. The RTL shows the case. The stream parser opens no line after
+       a lost VB-ID but still keeps the last line that ended, the packet
+       decoder reports the CRC packet as failing for the lost line, and the
+       line buffer counts every failing result of an admitted path without
+       asking whether that path holds a copy of the line.
+     - Review run ``vbid_lost_crc``, a listed miss. CRC_FAIL_A and
+       CRC_FAIL_B each count 1 for copies that were never written.
    * - R30-8
      - In R30-3's rejoin with the other path 1,312 cycles behind, its line 0
        start comes after line 0 was selected, but inside the window in which
@@ -687,4 +702,6 @@ done about each are listed below. An item marked open has no fix in release
        the next frame's line 0 frees.
      - minor
      - Open. Only a rejoin at a full line of skew meets it.
-     - None.
+     - Review run ``rejoin_line_skew``, a listed miss. The entry that B's
+       line 0 opens stays pending with its four segments, and FLAGS reads
+       0x30 (overflow in both streams) after the counters are cleared.

@@ -16,7 +16,7 @@ REL3_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(op
 REL3_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REL3_DESIGN)"))["bench"]["files"]))')
 REL3_NETLIST     = $(REL3_SYNTH)/$(TOP).v
 
-.PHONY: rel3_sources rel3_synth rel3_bench rel3_sim rel3_long_runs
+.PHONY: rel3_sources rel3_synth rel3_bench rel3_sim rel3_long_runs rel3_review_runs
 
 # ============================================================================
 # Patched RTL and testbench
@@ -78,6 +78,42 @@ rel3_long_runs: $(REL3_SRC)/applied
 	    else \
 	        echo "$$run: FAIL"; tail -n 20 $$log; status=1; \
 	    fi; \
+	done; \
+	exit $$status
+
+# Cases of the design review of function version 1.3 (R30-2, 3, 7 and 8),
+# on a further copy of the testbench. Each run is listed with its outcome on
+# release 3.0, and all four are listed misses: the target fails when a run's
+# outcome differs from its listing, a listed miss that passes included.
+REL3_REVIEW_DIR   = $(REL3_DIR)/review
+REL3_REVIEW_BENCH = $(subst $(REL3_SRC)/tb/,$(REL3_REVIEW_DIR)/tb/,$(REL3_BENCH_FILES))
+REL3_REVIEW_RUNS  = vbid_lost_crc:miss late_leader_first_frame:miss rejoin_far_behind:miss rejoin_line_skew:miss
+
+$(REL3_REVIEW_DIR)/tb_applied: eco/tb3_review.patch $(REL3_SRC)/tb_applied
+	rm -rf $(REL3_REVIEW_DIR)/tb
+	mkdir -p $(REL3_REVIEW_DIR)
+	cp -r $(REL3_SRC)/tb $(REL3_REVIEW_DIR)/
+	patch -d $(REL3_REVIEW_DIR) -p1 --no-backup-if-mismatch --forward < eco/tb3_review.patch
+	touch $@
+
+rel3_review_runs: $(REL3_SRC)/applied $(REL3_REVIEW_DIR)/tb_applied
+	mkdir -p $(REL3_REVIEW_DIR)/sim
+	status=0; \
+	for entry in $(REL3_REVIEW_RUNS); do \
+	    run=$${entry%%:*}; listed=$${entry##*:}; \
+	    log=$(REL3_REVIEW_DIR)/sim/$$run.log; \
+	    if $(SIMULATE) $(KIT_MODELS) $(REL3_RTL_FILES) $(REL3_REVIEW_BENCH) +test=$$run > $$log 2>&1 \
+	            && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	        outcome=pass; \
+	    else \
+	        outcome=miss; \
+	    fi; \
+	    if [ $$outcome = $$listed ]; then \
+	        echo "$$run: $$outcome, as listed"; \
+	    else \
+	        echo "$$run: $$outcome, listed as $$listed"; status=1; \
+	    fi; \
+	    if [ $$outcome = miss ]; then grep -m 3 "BENCH FAIL\|Error\|error" $$log; fi; \
 	done; \
 	exit $$status
 
