@@ -149,11 +149,76 @@ proc repair_design_for_trees {slew_margin cap_margin} {
     }
 }
 
+# A level that sets port_buffer_reach puts a buffer at the pin of every
+# data input of the named ports whose nearest load lies farther away, with
+# the port's loads behind it. The block's timing model of an input with a
+# long wire before its first cell differs from flat timing by more than the
+# record allows. Repair buffers among the loads are kept from later repair,
+# so that mark is lifted while they are joined to the new net.
+proc buffer_far_inputs {reach cell patterns} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { stage_failed "no cell $cell for the port buffers" }
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} { continue }
+        set named 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { set named 1 }
+        }
+        if {!$named} { continue }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} { continue }
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 0} { continue }
+
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [$pin xCenter]
+        set pin_y [$pin yCenter]
+        set nearest 1e30
+        foreach load $loads {
+            set box [[$load getInst] getBBox]
+            set nearest [expr {min($nearest, abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y))}]
+        }
+        if {$nearest <= $reach * $dbu} { continue }
+
+        set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+        set inst [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        foreach load $loads {
+            set load_inst [$load getInst]
+            set kept [$load_inst isDoNotTouch]
+            $load_inst setDoNotTouch 0
+            $load disconnect
+            $load connect $output
+            $load_inst setDoNotTouch $kept
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "eco: %s (%s) at the pin of %s, its nearest load %.1f um away" \
+            $name $cell [$bterm getName] [expr {$nearest / double($dbu)}]]
+        incr added
+    }
+    return $added
+}
+
+set port_buffering [info exists port_buffer_reach]
+
 set changed 0
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $electrical_before > 0
-        || $lane_drive} {
+        || $lane_drive || $port_buffering} {
     set pins_before  [net_pins]
     set cells_before [cell_states]
+
+    if {$port_buffering} {
+        buffer_far_inputs $port_buffer_reach $port_buffer_cell $port_buffer_ports
+    }
 
     if {$lane_drive} {
         source [file join [file dirname [info script]] clock_gate_drive.tcl]

@@ -38,6 +38,18 @@ set lane_drive_through_gates    1
 set lane_drive_insertion_target 2.95
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Repair moved the first buffers of three APB data inputs 514 um inward, and
+# the hand-off model of those ports then differed from flat timing by up to
+# 27 ps against the record's 20 ps. The ECO stage buffers at its pin every
+# APB input whose nearest load lies beyond the reach.
+set port_buffer_ports  {apb_*}
+set port_buffer_reach  50.0
+set port_buffer_cell   sky130_fd_sc_hd__buf_4
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
