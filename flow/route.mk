@@ -94,11 +94,13 @@ $(VIEW_DIR)/$(TOP)_ss.spef $(VIEW_DIR)/$(TOP)_ff.spef:
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+# A level's wrapper marks the layout's files old, so the copies also follow
+# the sign-off run, whose parasitics are renewed with every layout.
+$(VIEW_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v $(call view_signoff_spef,ss)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds $(call view_signoff_spef,ss)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
