@@ -82,6 +82,12 @@ Build  Change                                             Setup    Hold     Resu
        sinks                                                                over, not kept
 6      as 5, in the ECO stage on the routed database      +1.057   +0.121   clean, lane A1
                                                                             2.980 ns
+7      as 6, with the tree driver of a flagged net sized  +1.057   +0.128   clean, lane A1
+       a step in the ECO stage                                              2.980 ns
+8      as 7, with the lone lane clock trunk buffers       +1.057   +0.128   clean, lane A1
+       taken out                                                            2.585 ns
+9      as 8, with the far APB inputs buffered at their    +1.057   +0.128   clean, lane A1
+       pins                                                                 2.585 ns
 =====  =================================================  =======  =======  ===============
 
 Builds 1 and 2 left up to 0.88 ns of slew at the roots of the core reset trees.
@@ -118,13 +124,45 @@ the limit, and the layout tool's repair in that stage warned that
 neighbours could move the net of the pclk core reset tree's inverter by
 0.62 of the supply, which the crosstalk reading counts as a miss.
 
+The warning did not come from the lane driver sizing. A trial repair on
+build 6's routed database, without that sizing, gave the same warning. The
+ECO stage was the first to run the repair on routed wires, and the tree
+nets are kept from it. The net runs 621 um from the inverter (``inv_8``)
+beside the reset synchronizer to two branch buffers. In trials on the same
+database the warning cleared with ``inv_12`` or ``inv_16`` in its place. Build
+7 lets the ECO stage size a flagged tree net's driver a step and run the
+repair again (``tree_crosstalk_sizing``), and ``inv_12`` cleared it in the
+second round. The checking rounds go to logs of their own
+(``eco_crosstalk_N.log``), and the stage's log holds only the last repair.
+
+In build 7 the lane driver sizing again stopped at lane A1's root clock mux
+(``mux2_4``), with every buffer on the late path at its largest size. The
+late path showed the cause. Lane A1's root buffer stands beside the pin, and
+its only load was a second buffer 760 um away, so every lane A1 sink paid one
+stage (0.43 ns at ss) that splits nothing. A trial on build 6's database with
+that buffer taken out moved every lane A1 sink 0.353 ns earlier on estimated
+wires. Build 8 takes out, in the ECO stage, each lane clock buffer that every
+sink of its lane lies behind and that is the only load of the repeater
+above it. That found one such buffer in each of lanes A1, B0 and B1. A first
+try that also took out lone buffers inside the trees raised lane A1's skew
+to 0.632 ns and was stopped before routing.
+
+Build 8's hand-off views failed their record on three APB data inputs
+(``apb_pwdata[31]``, ``[25]`` and ``[6]``). Their models differed from flat
+timing by 24 to 27 ps at ss, against 20 ps. Repair had left those ports with
+no cell near the pin, and their first buffers stood 510 to 525 um inward.
+Build 9 buffers at its pin, in the ECO stage, every APB input whose nearest
+load is more than 50 um away (six ports, ``buf_4``). Builds 8 and 9 route
+clean with the stage report's slack unchanged from build 7.
+
 4. Sign-off
 ===========
 
-Two whole runs of ``signoff run signoff/perak_dprx_rel3.toml`` were made in
-this machine's build folder: the first on build 4 (3,071 s), the second on
-build 6 with ``--record``, which wrote the level's rows of
-``runs/signoff.csv``. Their ends:
+Four whole runs of ``signoff run signoff/perak_dprx_rel3.toml`` and one
+release run were made in this machine's build folder. The whole runs were
+on build 4 (3,071 s), and with ``--record``, which writes the level's rows
+of ``runs/signoff.csv``, on builds 6, 8 and 9.
+Their ends:
 
 ::
 
@@ -143,69 +181,146 @@ build 6 with ``--record``, which wrote the level's rows of
     FAIL  record       nothing fails under the pending row perak_dprx_rel3:record
     SIGNOFF FAIL perak_dprx_rel3 (not signed off): 29 passed; failed: record; open: faults
 
+    third run, build 8, --record
+    PASS  faults       7 of 7 items passed, 25 s
+    SIGNOFF PASS perak_dprx_rel3: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    fourth run, build 9, --record
+    PASS  drc          3 of 3 items passed, 2327 s
+    PASS  faults       7 of 7 items passed, 30 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS perak_dprx_rel3: 30 passed; not applicable: frozen, rebuilt, levels, record
+
 The open scan link fault expected chain 21 at 621 flops, one fewer than
-release 3.0's, and its text was corrected to 622 after the first run; a run
-of the faults alone then passed 6 of 7, and the second run passed it. In the
+release 3.0's, and its text was corrected to 622 after the first run. In the
 second run the record check failed only on its own pending row, written
-after the first run, which no longer had a failure under it; the row is
+after the first run, which no longer had a failure under it, and the row was
 removed. The late clock leaf fault reaches the clock report through release
 3.0's make wrapper, which calls the compact level's rule in a second make.
-Make does not hand ``-o`` to the second make, so in the sign-off's copy of
-the project, which lacks the earlier databases, it built the layout again
-from the floorplan (14 stages) and reported the clean tree. The wrapper must
-pass the files marked old. The rtl check noted that 103 of 57,869 compare
-points, all in the line buffers' free maps, rest on 20,000 random cycles and
-not on a proof. Figures of the second run:
+Make does not hand ``-o`` to a second make, so in the sign-off's copy of the
+project, which lacks the earlier databases, the second run built the layout
+again from the floorplan and reported the clean tree. The wrapper now passes
+the files named in ``REL3_OLD`` as ``-o``, and the level's late clock leaf,
+turned SRAM and missing spare cluster faults name their old files that way.
+The third and fourth runs caught all seven faults in under a minute. In
+every run the rtl check noted that 103 of 57,869 compare points, all in the
+line buffers' free maps, rest on 20,000 random cycles and not on a proof.
+
+A release run (``--release``, with its own output folder) followed on the
+same layout and passed the record check against the fourth run's rows:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2071 s
+    PASS  faults       7 of 7 items passed, 30 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS perak_dprx_rel3: 31 passed; not applicable: frozen, rebuilt, levels
+
+The fourth run is the level's record. Its figures:
 
 ==================================  ==============================
 Figure                              Value
 ==================================  ==============================
-Setup, func, ss                     +1.338 ns
-Hold, every mode, worst (ff)        +0.115 ns
+Setup, func, ss / tt / ff           +1.338 / +3.717 / +4.417 ns
+Hold, every mode, worst (ff)        +0.119 ns
+Coverage, lines and branches        97.5%, 96.3%
 Mutants, all and control            26 of 30, 18 of 20
-Power, workload                     177.8 mW
+Power, workload                     177.6 mW
 Cells from synthesis                65,782
 DRC markers                         0
 ==================================  ==============================
 
-The first run gave setup +1.338 / +3.717 / +4.417 ns at ss / tt / ff, hold
-+0.440 / +0.194 / +0.090 ns in every mode, coverage 97.5% of lines and 96.3%
-of branches, and 177.6 mW.
-
 5. Project checks
 =================
 
-``make rel3_checks`` on build 6, with the second run's parasitics where a
-check reads them (on build 4 every check passed but the clock report, whose
-lane A1 read 3.093 ns estimated and 3.095 ns extracted):
+``make rel3_checks`` on build 9, with the fourth run's parasitics where a
+check reads them. On build 6 the clock report and the crosstalk reading
+missed (lane A1 at 3.009 ns extracted, and the ECO stage's warning). Build
+8 passed every check, with the same clock and Gray bus figures as build 9.
 
 =========================  ==================================================
 Check                      Result
 =========================  ==================================================
-Gray buses                 pass, worst bit 2.084 ns and worst skew 0.468 ns
-                           at ss (0.655 / 0.106 ns at ff)
+Gray buses                 pass, worst bit 2.137 ns and worst skew 0.499 ns
+                           at ss (0.687 / 0.142 ns at ff)
 Four-state                 pass, 1,240 core cycles
 Scan shift                 pass, all 22 chains at their stitched lengths
-Clock report               miss: lane A1 latest sink 2.980 ns estimated
-                           (pass) but 3.009 ns extracted, against 3.0 ns;
-                           core_clk 3.943 / 3.996 ns, skew 0.581 / 0.588 ns
+Clock report               pass: lane A1 latest sink 2.585 ns estimated and
+                           2.615 ns extracted, skew 0.253 / 0.272 ns;
+                           core_clk 3.943 / 3.996 ns, skew 0.581 / 0.588 ns;
+                           shift domains within 0.285 ns of the mean
 Tree report                pass, 16 trees, both extractions
-Crosstalk reading          miss: one warning in the ECO stage's log, the
-                           pclk core reset tree's inverter net at 0.62 of
-                           the supply against 0.333
+Crosstalk reading          pass, no warning in the seven stage logs
 Floorplan check            pass, 0 misses, chains at most 1,000 flops
 =========================  ==================================================
 
-6. Not done
+The layout of build 8 was built a second time in a separate folder, from
+its clock tree stage's database through the clock drive, routing, ECO and finish
+stages with the committed scripts, and gave the same final DEF (84b66fa5...).
+Release 2.0, rebuilt from its clock drive stage with the same scripts, gave
+its recorded DEF (cc23972f...).
+
+6. Hand-off views
+=================
+
+``make rel3_views`` wrote release 3.0's views in ``build/rel3/views`` from
+build 9 and the fourth run's parasitics, each Liberty model in a session
+with one corner loaded, and ``make rel3_view_record`` timed them in a fresh
+session:
+
+::
+
+    Pins: 537 in the LEF, 537 in the DEF, 0 differences.
+    GDS pins: 537 LEF pins with 625 rectangles against 625 pin shapes and
+    537 labels of the GDS top cell, 0 differences.
+    Parasitics: 2 of 2 SPEF views equal sign-off's extraction line for line
+    ss  APB in hold   apb_pwdata[29]  2.048  2.047  +0.000  0.009  0.991  0.991
+    VIEW RECORD DONE: 0 faults
+
+The four planted faults of ``make rel3_view_plants`` (a shifted hold arc, a
+model without the OCV derate, a moved pin and a missing label) each made the
+record fail. On build 8 the record failed on the APB data inputs (Section
+3), by up to 27 ps. Build 9's first views then failed on 24 APB input arcs,
+because the view rules copy the netlist and GDS only when the layout's files
+are newer, and the level's wrapper marks those old, so build 8's netlist and
+GDS had been kept. The copies now also follow the sign-off run's
+parasitics. Made again, the views passed, with the APB inputs' largest
+difference at 9 ps.
+
+7. Review runs
+==============
+
+The design review's cases R30-2, 3, 7 and 8 run on a further copy of the
+testbench (``eco/tb3_review.patch``, ``make rel3_review_runs``), each
+against its listed outcome. All four fail on release 3.0 and are listed as
+misses, and the target fails when an outcome leaves its listing (seen with
+``vbid_lost_crc`` listed as passing).
+
+=========================  ===================================================
+Run                        Release 3.0
+=========================  ===================================================
+vbid_lost_crc              miss: CRC_FAIL_A and CRC_FAIL_B each count 1 for a
+                           line whose VB-ID was lost, of which no copy exists
+late_leader_first_frame    miss on the same count; every line is shown and
+                           stream 0 peaks at 14 of 14 segments
+rejoin_far_behind          miss: line 0 shown whole but counted in LINE_ERROR
+                           in both streams (900 cycles behind)
+rejoin_line_skew           miss: FLAGS reads 0x30 after the counters are
+                           cleared, from an entry left pending
+=========================  ===================================================
+
+The RTL was read for R30-7. The stream parser opens no line after a lost
+VB-ID and keeps the last line that ended, the packet decoder reports the
+CRC packet of the lost line as failing, and the line buffer counts every
+failing result of an admitted path, whether or not that path holds a copy.
+
+8. Not done
 ===========
 
-* Lane A1's insertion on sign-off's extraction (3.009 ns), the crosstalk
-  warning of the ECO stage and the late clock leaf fault's wrapper
-  (Sections 3 and 4) are open, with their pending rows.
-* No release run, and the hand-off views and their record were not built
-  for release 3.0.
 * Design review items R30-2, R30-3, R30-5, R30-7 and R30-8 are open.
-* ``make signoff`` of all levels in a clean clone was not run. The flow
-  changes of this release are kept behind settings that only release 3.0
-  sets, and ``make compact_final`` with them (at 416c812) rebuilt release
-  2.0 to its recorded DEF (cc23972f...) in this machine's build folder.
+  R30-2, 3, 7 and 8 have failing review runs (Section 7), and R30-5 has
+  none.
+* The figures come from this machine's build folder, not from a clean
+  clone, and ``make signoff`` of all levels in a clean clone was not run.
+  The layout of build 8 was rebuilt from its clock tree stage to the same
+  DEF, and release 2.0 from its clock drive stage to its recorded DEF.
