@@ -831,4 +831,11 @@ Constraints                       a capture set, ``constraints/capture.sdc``,
 Test                              capture is timed and no flop is masked in
                                   capture (Section 7.4), and chain 21 is one
                                   flop longer (Section 7.1)
+Views                             written by ``make rel3_views`` in
+                                  ``build/rel3/views``, and timed against the
+                                  layout by ``make rel3_view_record``
+Port arcs                         every APB input has a buffer within 50 um
+                                  of its pin, and the trees of lanes A1, B0
+                                  and B1 have one trunk stage fewer, so these
+                                  ports' arcs differ from release 2.0's
 ================================  ===========================================
