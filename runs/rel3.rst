@@ -258,7 +258,11 @@ The layout of build 8 was built a second time in a separate folder, from
 its clock tree stage's database through the clock drive, routing, ECO and finish
 stages with the committed scripts, and gave the same final DEF (84b66fa5...).
 Release 2.0, rebuilt from its clock drive stage with the same scripts, gave
-its recorded DEF (cc23972f...).
+its recorded DEF (cc23972f...). In a clean clone of 7527171 with an empty
+home folder, ``make rel3_final`` built build 9's layout from synthesis to
+the same DEF (d4b88de1...), and a whole run without ``--record`` then
+ended ``SIGNOFF PASS`` with 31 checks, its record check passing against the
+fourth run's rows.
 
 6. Hand-off views
 =================
@@ -320,7 +324,4 @@ failing result of an admitted path, whether or not that path holds a copy.
 * Design review items R30-2, R30-3, R30-5, R30-7 and R30-8 are open.
   R30-2, 3, 7 and 8 have failing review runs (Section 7), and R30-5 has
   none.
-* The figures come from this machine's build folder, not from a clean
-  clone, and ``make signoff`` of all levels in a clean clone was not run.
-  The layout of build 8 was rebuilt from its clock tree stage to the same
-  DEF, and release 2.0 from its clock drive stage to its recorded DEF.
+* ``make signoff`` of all levels in a clean clone was not run.
