@@ -717,8 +717,10 @@ At every vertical blank the reference path is chosen again, as the admitted
 path whose vertical blanking starts first, or path A when both start in the
 same cycle or are admitted in the same cycle. A path admitted while the
 other admitted path is outside its vertical blank therefore becomes the
-reference at once. CONTROL takes effect when a vertical blank starts, and so
-already applies to the selection of line 767.
+reference at once. CONTROL takes effect when a vertical blank starts,
+PRIMARY at the first one of either path and a path enable at that path's
+own. A line selected after that point uses it, so line 767 does where its
+last result comes after the vertical blank starts.
 
 The output frame phase is taken from a line 0. The frame start comes 2,096
 cycles after that line start, and the reference's line 0 starts this count.
