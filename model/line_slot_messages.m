@@ -17,9 +17,11 @@
 -- segments are renamed after every step, so the lowest-free order of
 -- allocation is left out.
 
--- TAKE_BACK selects the allocation of function version 1.3, in which the
--- reference takes the segments of the copy that the other path is writing.
--- Set it false for the earlier rule, which drops the requester's own copy.
+-- TAKE_BACK selects the allocation of function version 1.4, in which a
+-- reference short of segments takes them from an unselected copy of the
+-- other path: the copy being written, or else the one whose line the
+-- reference reaches last. Set it false for the rule before version 1.3,
+-- which drops the requester's own copy.
 
 const
   TAKE_BACK     : true;
@@ -223,37 +225,92 @@ begin
   return false;
 end;
 
+-- Path p holds segments in a copy that is not selected
+function holding(p : path_t) : boolean;
+begin
+  for m : line_t do
+    if copies[p][m].held > 0 & copies[p][m].state != SELECTED then
+      return true;
+    endif;
+  end;
+  return false;
+end;
+
+-- Copy of path q that the reference at sequence s takes back
+procedure choose(q : path_t; s : sequence_t; var victim : line_t);
+var found : boolean;
+    rank  : sequence_t;
+    best  : sequence_t;
+begin
+  found := false;
+
+  -- Copy being written
+  for m : line_t do
+    if copies[q][m].state = FILLING & copies[q][m].held > 0 then
+      victim := m;
+      found := true;
+    endif;
+  end;
+
+  -- Else the unselected copy furthest ahead, lines behind ranked lowest
+  if !found then
+    for m : line_t do
+      if copies[q][m].held > 0 & copies[q][m].state != SELECTED then
+        rank := (distance(copies[q][m].sequence, s) + SEQUENCE / 2) % SEQUENCE;
+        if !found | rank > best then
+          victim := m;
+          best := rank;
+          found := true;
+        endif;
+      endif;
+    end;
+    cover "complete copy chosen behind the reference's line"
+      found & best < SEQUENCE / 2;
+    cover "complete copy chosen on or ahead of the reference's line"
+      found & best >= SEQUENCE / 2;
+  endif;
+
+  assert found "no copy to take back";
+end;
+
 procedure allocate(p : path_t; n : line_t);
 var q : path_t;
     found : boolean;
     other_writing : boolean;
+    other_holding : boolean;
+    victim : line_t;
 begin
   q := 1 - p;
   other_writing := writing(q);
+  other_holding := holding(q);
   take_segment(p, n, found);
 
   if !found then
     overflowed := true;
     cover "reference short while the other path writes"
       p = reference & other_writing;
-    if TAKE_BACK & p = reference & other_writing then
-      -- The request is served again in the next cycle. That retry is taken
-      -- here, because the other writer has no copy left to request for.
-      for m : line_t do
-        if copies[q][m].state = FILLING & copies[q][m].held > 0 then
-          release(q, m);
-          copies[q][m].state := LOST;
-        endif;
-      end;
-      take_segment(p, n, found);
-      assert found "reference retry finds no free segment";
-    else
-      release(p, n);
-      copies[p][n].state := LOST;
+    cover "reference short while the other path holds only complete copies"
+      p = reference & other_holding & !other_writing;
+    if p = reference & other_holding then
+      choose(q, copies[p][n].sequence, victim);
+      if TAKE_BACK then
+        -- The retry of the next cycle is served here at once. A complete
+        -- copy frees all its segments, so a request of the other path in
+        -- that cycle still leaves one for the reference.
+        release(q, victim);
+        copies[q][victim].state := LOST;
+        take_segment(p, n, found);
+        assert found "reference retry finds no free segment";
+      endif;
     endif;
   endif;
 
-  if p = reference & other_writing & copies[p][n].state = LOST then
+  if !found then
+    release(p, n);
+    copies[p][n].state := LOST;
+  endif;
+
+  if p = reference & other_holding & copies[p][n].state = LOST then
     starved := true;
   endif;
 end;
@@ -886,7 +943,13 @@ invariant "a dropped path holds only selected copies"
     !admitted[p] -> (copies[p][n].state = EMPTY | copies[p][n].state = SELECTED)
   endforall endforall;
 
-invariant "no reference copy dropped while the other path writes"
+invariant "unselected copies that hold segments lie on pending lines"
+  forall p : path_t do forall n : line_t do
+    (copies[p][n].held > 0 & copies[p][n].state != SELECTED)
+      -> lines[n].state = PENDING
+  endforall endforall;
+
+invariant "no reference copy dropped while the other path holds unselected segments"
   TAKE_BACK -> !starved;
 
 liveness "the reader keeps going"
