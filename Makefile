@@ -105,7 +105,7 @@ mutant_proofs:
 # ============================================================================
 
 # Every level laid out from synthesis (release 1.0, release 2.0 in the
-# compact outline and release 3.0), then each level's whole run and the
+# compact outline and release 3.1), then each level's whole run and the
 # project's own checks on its layout. The ECO of release 1.1 and the
 # metal-only change of release 2.1 are left out (README, Release). It stays
 # outside CI. Each part runs even when an earlier one fails, so that one run

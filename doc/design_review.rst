@@ -605,11 +605,11 @@ step of 810 ppm peaking at 41 cycles), the deadline margin, and the segment
 counts of Section 9.8 for skews of 0 to 656 cycles, and found them to hold.
 It also found the leader of the first frame and the numbering after a lost
 VB-ID as stated, for the skews and orders it tried. Its findings and what was
-done about each are listed below. An item marked open has no fix in release
-3.0. The review runs (``make rel3_review_runs``) play the cases of R30-2, 3,
-7 and 8 on a further copy of release 3.0's testbench
-(``eco/tb3_review.patch``). All four fail on release 3.0 and are kept as
-listed misses, since the mends of function version 1.3 do not reach them.
+done about each are listed below. R30-3, R30-7 and R30-8 are mended in
+function version 1.4 (release 3.1), and an item marked open has no fix. The
+review runs (``make rel3_review_runs``) play the cases of R30-2, 3, 7 and 8
+on a further copy of the testbench (``eco/tb3_review.patch``), and all four
+pass on release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -641,23 +641,21 @@ listed misses, since the mends of function version 1.3 do not reach them.
        from the path ahead (Section 9.9), so each line is still shown from
        the reference's copy, but the other path's copies are dropped for
        that frame.
-     - Review run ``late_leader_first_frame`` (656 cycles of skew), a listed
-       miss. Every line is shown whole with no underflow, and stream 0 peaks
-       at 14 of 14 segments without overflow, but the run fails on R30-7's
-       count of the lost line 0's CRC packet.
+     - Review run ``late_leader_first_frame`` (656 cycles of skew). Every
+       line is shown whole with no underflow, and stream 0 peaks at 14 of 14
+       segments without overflow.
    * - R30-3
      - Both paths drop and are admitted again on a frame whose line 0 lies
        more than about 784 cycles behind the output's own. The output's own
        line 0 start then selects line 0 before the reference's copy is
        complete, and line 0 is shown black and counted as an underflow.
      - moderate
-     - Open. Release 2.0 shows the same line black. Only a rejoin off the
-       old line grid meets it.
-     - Review run ``rejoin_far_behind`` (900 cycles behind), a listed miss.
-       Line 0 is shown whole but counted in LINE_ERROR, because it is
-       selected before its CRC result arrives. A probe of the same case
-       found the line error from about 800 cycles, and a black line 0 with
-       an underflow from 1,100 cycles.
+     - Counters that would reach line 0 more than 128 cycles ahead of an
+       awaited frame start wait ahead of it, so line 0 is read at its
+       deadline (Section 9.5).
+     - Review run ``rejoin_far_behind`` (900 cycles behind), and bench run
+       ``rejoin_line0`` (900 and 1,120 cycles behind), which checks one DE
+       run per line, whole HS pulses and no line error or underflow.
    * - R30-4
      - An access whose access phase falls before the synchronized release of
        ``presetn`` waits with PREADY low, which the port table's "no wait
@@ -688,20 +686,18 @@ listed misses, since the mends of function version 1.3 do not reach them.
        judged against the last line that ended, so it would count in
        CRC_FAIL_A or CRC_FAIL_B for a copy that never existed.
      - minor
-     - Open. The RTL shows the case. The stream parser opens no line after
-       a lost VB-ID but still keeps the last line that ended, the packet
-       decoder reports the CRC packet as failing for the lost line, and the
-       line buffer counts every failing result of an admitted path without
-       asking whether that path holds a copy of the line.
-     - Review run ``vbid_lost_crc``, a listed miss. CRC_FAIL_A and
-       CRC_FAIL_B each count 1 for copies that were never written.
+     - A failing result is counted only for a line of which the path holds
+       a copy, or for one of the last two lines that it reported (Section
+       9.3).
+     - Review run ``vbid_lost_crc``, and scenario ``unreported_crc`` of bench
+       run ``copy_selection`` (no-video flag and VB-ID pair errors).
    * - R30-8
      - In R30-3's rejoin with the other path 1,312 cycles behind, its line 0
        start comes after line 0 was selected, but inside the window in which
        every line counts as ahead (Section 9.9), so an entry opens that only
        the next frame's line 0 frees.
      - minor
-     - Open. Only a rejoin at a full line of skew meets it.
-     - Review run ``rejoin_line_skew``, a listed miss. The entry that B's
-       line 0 opens stays pending with its four segments, and FLAGS reads
-       0x30 (overflow in both streams) after the counters are cleared.
+     - Mended with R30-3. Line 0 is read at its deadline, after B's line 0
+       start, which joins the entry of the line.
+     - Review run ``rejoin_line_skew``, which checks that FLAGS reads 0
+       after the counters are cleared.

@@ -198,14 +198,20 @@ Release  ID          Function version  Change of function
                                        9), frequency trim (Section 10) and
                                        reset crossings (Sections 2.2 and
                                        11)
+3.1      0x50440104  1.4               segments taken back from any
+                                       unselected copy of the other path
+                                       (Section 9.2), wait ahead of line 0
+                                       (Section 9.5), and no CRC_FAIL_A
+                                       or CRC_FAIL_B count for a line that
+                                       is not reported (Section 9.3)
 =======  ==========  ================  =====================================
 
 In release 1.0 an access to offset 0x038 or 0x03C ends with PSLVERR, as for
 any address outside the map.
 
 A line that has a complete copy but none that passed (rules 4 and 5 of the
-specification, Section 9.3) is counted in LINE_ERROR. Under function
-versions 1.0, 1.1 and 1.3 it is shown from that copy. Under function version
+specification, Section 9.3) is counted in LINE_ERROR. Under every function
+version but 1.2 it is shown from that copy. Under function version
 1.2 it is shown black, and it is still counted in LINE_ERROR alone, so
 UNDERFLOW and FLAGS 7:6 keep to lines without a complete copy under every
 version.

@@ -627,10 +627,13 @@ allocator serves one request per cycle. When both paths request in the same
 cycle, path A is served in that cycle and path B in the next. A writer whose
 request finds no free segment drops its copy of the line, frees the segments
 that the copy already holds, and sets the stream's overflow flag. The
-reference path's writer is the exception while the other path is writing a
-copy that holds segments. That copy is dropped instead, its segments are
-freed, the overflow flag is set, and the reference's writer asks again in the
-next cycle. Each writer passes its words through a four-word queue to the
+reference path's writer is the exception while the other path holds segments
+in copies that have not been selected. One of those copies is dropped
+instead, its segments are freed, the overflow flag is set, and the
+reference's writer asks again in the next cycle. The copy dropped is the one
+that the other path is writing, or else the one whose line lies furthest
+ahead of the reference's, counted modulo the frame with lines behind it last.
+Each writer passes its words through a four-word queue to the
 banks. A per-bank arbiter gives a bank to path A when both queue heads address
 it, and path B writes one cycle later.
 
@@ -659,10 +662,10 @@ result is known, or at the deadline, whichever comes first:
 
 The function version is read in the ID register, and that of each release
 is listed with the ID values (interface description, Section 2.1). This
-document gives function version 1.3 (release 3.0). Releases 1.0 to 2.1 keep
+document gives function version 1.4 (release 3.1). Releases 1.0 to 2.1 keep
 the earlier line selection, frame phase, frequency trim and reset crossings.
-Under function versions 1.0, 1.1 and 1.3, rules 4 and 5 take the complete
-copy, and the line is shown from it. Under function version 1.2 no copy is
+Under every function version but 1.2, rules 4 and 5 take the complete copy,
+and the line is shown from it. Under function version 1.2 no copy is
 taken, and the line is shown black with normal DE and sync, as in rule 6. It
 is still counted in LINE_ERROR, and neither in UNDERFLOW nor in the underflow
 flag (FLAGS 7:6), so that the two counters tell a line whose complete copies
@@ -672,8 +675,11 @@ copies of each path under every version.
 A line waits only for the paths that were admitted when its first copy
 started. A path that drops no longer holds up the selection of its lines. A
 result that comes after selection, or for a copy that no longer exists, is
-ignored by the selection, though a failing one is still counted in
-CRC_FAIL_A or CRC_FAIL_B. A copy that is still being written at selection is
+ignored by the selection. A failing result is counted in CRC_FAIL_A or
+CRC_FAIL_B when the path holds a copy of the line or the line is one of the
+last two that the path reported, also after selection or after the copy was
+freed. The CRC packet of a line that is not reported (Section 5.4) is
+therefore not counted. A copy that is still being written at selection is
 freed, and its writer discards the rest of that line. A line start or blank
 end that finds the path's previous copy still being written marks that copy
 incomplete. A line start for a line already selected, or for a line whose
@@ -756,11 +762,18 @@ on, the reference is chosen as above. The deadline follows the output timing
 and does not move inside a frame.
 
 At the frame start the output counters are placed at the first pixel of line
-0. Counters that have already started line 0 on their own are not moved
-back, so line 0 is read once and shown whole. They hold at the last pixel of
-line 0's horizontal blanking for as many cycles as they ran ahead, so line 1
-starts on the new frame phase and line 0's line period is longer by that
-number of cycles.
+0. A frame start is awaited from the reference's line 0 start, and after both
+paths have dropped, also from an admission while the reference is still in
+its vertical blank. Counters that would reach the first pixel of line 0 more
+than 128 cycles ahead of an awaited frame start wait at the last pixel of the
+blanking line before line 0. They go on when the frame start is as far away
+as that first pixel, so line 0 is read once, at its deadline, with its own
+timing, and the blanking line before it is longer by the wait. Counters that
+have started line 0 on their own less than 128 cycles ahead of the frame
+start are not moved back, so line 0 is read once and shown whole. They hold
+at the last pixel of line 0's horizontal blanking for as many cycles as they
+ran ahead, so line 1 starts on the new frame phase and line 0's line period
+is longer by that number of cycles.
 
 On the first admission after ``core_rst_n`` the output starts at the read of
 line 0, so that line has no horizontal sync and that frame no vertical sync
@@ -800,7 +813,7 @@ less than 128 cycles apart. The earlier path's copies are then held at most
 128 cycles longer, which lies within the 256 cycles of extra delay for which
 the count is 13. The count is checked by the line-slot models (``model/``) and
 by the wander and crc_errors scenarios of the testbench, with the overflow
-flag watched. The models select as function versions 1.1 and 1.3 do. Under
+flag watched. The models select as every function version but 1.2 does. Under
 version 1.2 a line of rules 4 and 5 frees its copies at selection instead of
 during its read, which can only lower the count.
 
@@ -832,11 +845,11 @@ reference comes after the deadline     whose reference copy failed is counted
 The path behind the reference is       Its copy is freed at the deadline and
 still writing its copy at the          the rest of the line is discarded.
 deadline
-The path ahead of the reference finds  The copy of the path ahead is dropped,
+The path ahead of the reference finds  A copy of the path ahead is dropped,
 no free segment, or the reference      its segments are freed and the stream's
-finds none while the path ahead is     segment overflow flag (FLAGS 5:4) is
-writing a copy that holds segments     set. The reference's writer asks again
-                                       in the next cycle (Section 9.2), and
+finds none while the path ahead holds  segment overflow flag (FLAGS 5:4) is
+segments in copies that have not been  set. The reference's writer asks again
+selected                               in the next cycle (Section 9.2), and
                                        the reference copy is shown.
 =====================================  ========================================
 

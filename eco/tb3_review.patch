@@ -1,7 +1,7 @@
 diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 --- a/tb/tb_perak_dprx.sv
 +++ b/tb/tb_perak_dprx.sv
-@@ -3309,6 +3309,10 @@
+@@ -3507,6 +3507,10 @@
        "frame_wrap":     scenarios = '{"frame_wrap"};
        "wander_late_leader": scenarios = '{"wander_late_leader"};
        "trim_offset":    scenarios = '{"trim_offset"};
@@ -12,7 +12,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        default:          scenarios.delete();
      endcase
    endfunction
-@@ -3352,6 +3356,10 @@
+@@ -3554,6 +3558,10 @@
        "shown_word":         run_shown_word();
        "wander_late_leader": run_wander_late_leader();
        "trim_offset":        run_trim_offset();
@@ -23,7 +23,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        default:            fail($sformatf("unknown scenario %s", test_name));
      endcase
    endtask
-@@ -3369,6 +3377,18 @@
+@@ -3571,6 +3579,18 @@
    localparam int SKEW_SEGMENTS_B_AHEAD = 2533;
    localparam int SKEW_SEGMENTS_A_AHEAD = 1806;
  
@@ -42,7 +42,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
    // The new slot table of late_reference gives eleven slots to each stream.
    // Path A's source sends ACT again 600 MTPs after the switch, and its
    // lines come TABLE_LINE_STEP cycles earlier on each of TABLE_STEPS lines
-@@ -3421,6 +3441,31 @@
+@@ -3637,6 +3657,31 @@
          source[1].msa_lines = '{V_TOTAL - 3};
          shown_lines = 16;
        end
@@ -74,7 +74,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        default: ;
      endcase
    endfunction
-@@ -3650,6 +3695,302 @@
+@@ -3945,6 +3990,302 @@
      expect_clean_lines();
    endtask
  
@@ -151,10 +151,10 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 +  // REJOIN_LAG cycles after line 0 of the old line grid, frame 2's on the
 +  // output. The output counters therefore start line 0 on their own,
 +  // REJOIN_LAG cycles ahead of the frame start that path A's new line 0
-+  // sets. They must finish line 0 and hold at its end for that long, and
-+  // line 0 must be shown once and whole from a passing copy. Line 0 is
-+  // checked from a capture of the port, and the checkers take over at
-+  // line 1.
++  // sets. They must wait that long at the end of the blanking line ahead
++  // of line 0, and line 0 must be shown once and whole from a passing
++  // copy. Line 0 is checked from a capture of the port, and the checkers
++  // take over at line 1.
 +  longint      rejoin_zero = 0;
 +  logic [31:0] rejoin_counts [2];
 +
@@ -240,18 +240,18 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 +            rgb[start + p] !== link_code::pixel_value(stream, 2, 0, p))
 +          errors++;
 +
-+    // The HS period ahead of line 0 and the DE start keep the old grid, and
-+    // line 0's period grows by the time that the counters ran ahead
++    // The HS period ahead of line 0 grows by the time that the counters ran
++    // ahead, and line 0 keeps its period and DE start
 +    prior  = hs_rise[1] - hs_rise[0] - H_TOTAL;
 +    hold   = hs_rise[2] - hs_rise[1] - H_TOTAL;
 +    offset = start - hs_rise[1] - H_START;
 +    if (runs != 1 || length != H_WIDTH || errors != 0)
 +      scenario_fail($sformatf("%s: stream %0d line 0 of the new frame: %0d DE runs, the first of %0d cycles with %0d of %0d pixels wrong",
 +                              test_name, stream, runs, length, errors, H_WIDTH));
-+    if (prior != 0 || offset != 0 || hold < REJOIN_LAG - 2 * PHASE_JITTER || hold > REJOIN_LAG + 2 * PHASE_JITTER)
++    if (hold != 0 || offset != 0 || prior < REJOIN_LAG - 2 * PHASE_JITTER || prior > REJOIN_LAG + 2 * PHASE_JITTER)
 +      scenario_fail($sformatf("%s: stream %0d line 0 of the new frame: HS periods %0d and %0d around it and DE %0d cycles after its HS, expected %0d, %0d and %0d",
-+                              test_name, stream, H_TOTAL + prior, H_TOTAL + hold, H_START + offset, H_TOTAL,
-+                              H_TOTAL + REJOIN_LAG, H_START));
++                              test_name, stream, H_TOTAL + prior, H_TOTAL + hold, H_START + offset,
++                              H_TOTAL + REJOIN_LAG, H_TOTAL, H_START));
 +    $display("%s: stream %0d line 0 of the new frame: %0d DE runs, the first of %0d cycles and %0d cycles after HS, %0d wrong pixels, HS periods %0d and %0d",
 +             test_name, stream, runs, length, H_START + offset, errors, H_TOTAL + prior, H_TOTAL + hold);
 +    c.lines_checked++;

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rel3.mk   Release 3.0, the mended function in the compact outline
+# rel3.mk   Release 3.1, the mended function in the compact outline
 # ----------------------------------------------------------------------------
 
 REL3_DIR      = $(BUILD)/rel3
@@ -23,19 +23,22 @@ REL3_NETLIST     = $(REL3_SYNTH)/$(TOP).v
 # ============================================================================
 
 # Release 1.1's patched copies are copied again and patched, so that neither
-# release 1.1's patches nor the frozen sources change.
-$(REL3_SRC)/rtl_applied: eco/rtl3.patch $(ECO1_SRC)/rtl_applied
+# release 1.1's patches nor the frozen sources change. Release 3.0's patches
+# come first and release 3.1's follow them.
+$(REL3_SRC)/rtl_applied: eco/rtl3.patch eco/rtl31.patch $(ECO1_SRC)/rtl_applied
 	rm -rf $(REL3_SRC)/rtl
 	mkdir -p $(REL3_SRC)
 	cp -r $(ECO1_SRC)/rtl $(REL3_SRC)/
 	patch -d $(REL3_SRC) -p1 --no-backup-if-mismatch --forward < eco/rtl3.patch
+	patch -d $(REL3_SRC) -p1 --no-backup-if-mismatch --forward < eco/rtl31.patch
 	touch $@
 
-$(REL3_SRC)/tb_applied: eco/tb3.patch $(ECO1_SRC)/tb_applied
+$(REL3_SRC)/tb_applied: eco/tb3.patch eco/tb31.patch $(ECO1_SRC)/tb_applied
 	rm -rf $(REL3_SRC)/tb
 	mkdir -p $(REL3_SRC)
 	cp -r $(ECO1_SRC)/tb $(REL3_SRC)/
 	patch -d $(REL3_SRC) -p1 --no-backup-if-mismatch --forward < eco/tb3.patch
+	patch -d $(REL3_SRC) -p1 --no-backup-if-mismatch --forward < eco/tb31.patch
 	touch $@
 
 $(REL3_SRC)/applied: $(REL3_SRC)/rtl_applied $(REL3_SRC)/tb_applied
@@ -65,7 +68,7 @@ rel3_sim: $(REL3_SRC)/applied
 
 # The runs that need most of a frame, which the sign-off's bench leaves out
 # because its gate-level and mutant runs repeat every run many times
-REL3_LONG_RUNS = frame_wrap wander_late_leader trim_offset
+REL3_LONG_RUNS = frame_wrap wander_late_leader trim_offset rejoin_line0
 
 rel3_long_runs: $(REL3_SRC)/applied
 	mkdir -p $(REL3_DIR)/sim
@@ -83,11 +86,11 @@ rel3_long_runs: $(REL3_SRC)/applied
 
 # Cases of the design review of function version 1.3 (R30-2, 3, 7 and 8),
 # on a further copy of the testbench. Each run is listed with its outcome on
-# release 3.0, and all four are listed misses: the target fails when a run's
-# outcome differs from its listing, a listed miss that passes included.
+# this release, pass or miss, and the target fails when a run's outcome
+# differs from its listing, a listed miss that passes included.
 REL3_REVIEW_DIR   = $(REL3_DIR)/review
 REL3_REVIEW_BENCH = $(subst $(REL3_SRC)/tb/,$(REL3_REVIEW_DIR)/tb/,$(REL3_BENCH_FILES))
-REL3_REVIEW_RUNS  = vbid_lost_crc:miss late_leader_first_frame:miss rejoin_far_behind:miss rejoin_line_skew:miss
+REL3_REVIEW_RUNS  = vbid_lost_crc:pass late_leader_first_frame:pass rejoin_far_behind:pass rejoin_line_skew:pass
 
 $(REL3_REVIEW_DIR)/tb_applied: eco/tb3_review.patch $(REL3_SRC)/tb_applied
 	rm -rf $(REL3_REVIEW_DIR)/tb
