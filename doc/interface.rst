@@ -55,7 +55,9 @@ before one), and RGB is 0. The output then starts at the first pixel of
 line 0 of a frame, so that first line has no horizontal sync and that first
 frame no vertical sync ahead of it. The timing then runs on, also while both
 paths are down, and follows the frame phase of the reference path, which is
-taken again at each vertical blank (Section 9.5 of the specification). A
+taken again at each vertical blank (Section 9.5 of the specification).
+While it waits for that phase ahead of line 0, the output repeats the last
+blanking line with its HS and lengthens it by at most 1,440 cycles. A
 line without a complete copy, and every line while both paths are down, is
 shown with normal DE and sync and RGB 0. In release 2.1, so is a line with a
 complete copy but none that passed.

@@ -572,8 +572,8 @@ Each path's unpacker takes the aligned words of its deskew, at most one pair
 per core cycle. It frames the MTPs, splits the slots between the two streams
 by the active slot table (up to 16 symbols of one stream per cycle), and
 queues each stream's pairs. A stream parser takes two pairs per cycle from
-its queue, which is more than the 12-slot limit can deliver (24 pairs per
-eight lane words, or 1.8 pairs per core cycle at 80 MHz). The parser follows
+its queue, which is more than the 12-slot limit can deliver (12 pairs per
+eight lane words, or 1.27 pairs per core cycle at 80 MHz). The parser follows
 the line sequence, decodes packets, counts lines and packs pixel bytes into
 words.
 
@@ -600,11 +600,12 @@ line, and lines after a loss of MTP framing, are not reported until the next
 vertical blanking line. A VB-ID, Mvid or Maud pair whose two bytes differ is a
 pair error.
 
-A CRC result passes only when the packet's line number equals the number of
-the last line that ended. A line CRC packet with a line number above 767 is
-dropped. A rejected MSA is counted as a dropped packet. When a stream's pair
-queue would overflow (possible only just after a table switch), the queue is
-emptied and the line is lost.
+A CRC result is reported for the line number that its packet carries, and it
+passes only when that number equals the number of the last line whose end was
+reported. A line CRC packet with a line number above 767 is dropped. A
+rejected MSA is counted as a dropped packet. When a stream's pair queue would
+overflow (possible only just after a table switch), the queue is emptied and
+the line is lost.
 
 9. Line buffer and line-slot protocol
 =====================================
@@ -701,10 +702,10 @@ shown black therefore holds no segment after its selection.
 
 The reader starts line N at its deadline, 2,096 core cycles after the
 reference path's report of the start of line N (Section 9.5). A line's 1,152
-pixel pairs take at most 977 core cycles at 80 MHz, and the line CRC packet
-comes at most 1,312 cycles after the line start, so the latest result of the
-later path arrives by 656 + 1,312 = 1,968 cycles. The deadline leaves 128
-cycles beyond that.
+pixel pairs take 977 core cycles at 78.75 MHz in eleven slots (993 at 80 MHz),
+and the line CRC packet comes at most 1,312 cycles after the line start, so
+the latest result of the later path arrives by 656 + 1,312 = 1,968 cycles. The
+deadline leaves 128 cycles beyond that.
 
 The reader reads the selected copy's words 0 to 575 in order, nine words for
 every 16 pixels, and frees each segment once its last word has been read. Read
@@ -762,18 +763,22 @@ on, the reference is chosen as above. The deadline follows the output timing
 and does not move inside a frame.
 
 At the frame start the output counters are placed at the first pixel of line
-0. A frame start is awaited from the reference's line 0 start, and after both
-paths have dropped, also from an admission while the reference is still in
-its vertical blank. Counters that would reach the first pixel of line 0 more
-than 128 cycles ahead of an awaited frame start wait at the last pixel of the
-blanking line before line 0. They go on when the frame start is as far away
-as that first pixel, so line 0 is read once, at its deadline, with its own
-timing, and the blanking line before it is longer by the wait. Counters that
-have started line 0 on their own less than 128 cycles ahead of the frame
-start are not moved back, so line 0 is read once and shown whole. They hold
-at the last pixel of line 0's horizontal blanking for as many cycles as they
-ran ahead, so line 1 starts on the new frame phase and line 0's line period
-is longer by that number of cycles.
+0. A frame start is awaited from the reference's line 0 start. After both
+paths have dropped it is also awaited from an admission, for as long as a
+path is admitted and the reference stays in its vertical blank. Counters
+that would reach the first pixel of line 0 more than 128 cycles ahead of an
+awaited frame start wait in the blanking line before line 0. While the frame
+start is more than a line period and 128 cycles away, they repeat that line
+with its HS. They then hold at its last pixel and go on when the frame start
+is as far away as the first pixel of line 0. Line 0 is therefore read once,
+at its deadline, with its own timing, and the last blanking line is longer
+by at most 1,440 cycles. When the frame start is no longer awaited, the
+counters go on at once. Counters that have started line 0 on their own
+when the frame start comes, 128 cycles or less ahead of it, are not moved
+back, so line 0 is read once and shown whole. They hold at the last pixel of
+line 0's horizontal blanking for as many cycles as they ran ahead, so line 1
+starts on the new frame phase and line 0's line period is longer by that
+number of cycles.
 
 On the first admission after ``core_rst_n`` the output starts at the read of
 line 0, so that line has no horizontal sync and that frame no vertical sync
@@ -1060,7 +1065,7 @@ front X      write X      word, word valid, lock  Under a core reset alone the
 
 One slot carries two symbols per MTP. At 540 Msymbols/s per lane, a slot
 carries 2 x 540 / 64 = 16.9 MB/s. A stream needs 1024 x 18 / 8 = 2,304 bytes
-per line of 1,312 pixel clocks, or 177.2 MB/s at 78.75 MHz and 180.0 MB/s at
+per line of 1,312 pixel clocks, or 138.3 MB/s at 78.75 MHz and 140.5 MB/s at
 80 MHz. Eleven slots give 185.6 MB/s. A line then takes 2,304 / 22 = 104.7
 MTPs, or 838 lane cycles, which is 977 core cycles at 78.75 MHz.
 

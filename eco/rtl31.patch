@@ -13,16 +13,17 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
 --- a/rtl/line_buffer.sv
 +++ b/rtl/line_buffer.sv
-@@ -26,6 +26,8 @@
+@@ -26,6 +26,9 @@
    input  logic [1:0]        msa_valid,
    input  msa_t [1:0]        msa,
    output logic              frame_start,
 +  output logic              frame_wait,
 +  output logic              frame_far,
++  output logic              frame_later,
    output msa_t              timing,
    output logic              timing_valid,
    input  logic              read_line_start,
-@@ -340,6 +342,8 @@
+@@ -340,6 +343,8 @@
    logic [1:0]       last_valid;
    logic [1:0]       request_pending;
    logic [1:0][1:0]  request_part;
@@ -31,7 +32,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
  
    logic [1:0][1:0]  writer_entry_next;
    logic [1:0]       writer_valid_next;
-@@ -351,6 +355,8 @@
+@@ -351,6 +356,8 @@
    logic [1:0]       last_valid_next;
    logic [1:0]       request_pending_next;
    logic [1:0][1:0]  request_part_next;
@@ -40,7 +41,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
  
    // Segment rows of the lines in the write queues, by line parity
    logic [1:0][1:0][PARTS-1:0][8:0] table_base;
-@@ -502,8 +508,6 @@
+@@ -502,8 +509,6 @@
    end
  
    // Allocator requests, path A first
@@ -49,7 +50,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
    always_comb begin
      want[0]       = (push[0] && word_boundary[0]) || (request_pending[0] && live[0]);
      want[1]       = (push[1] && word_boundary[1]) || (request_pending[1] && live[1]);
-@@ -511,7 +515,36 @@
+@@ -511,7 +516,36 @@
      grant[1]      = want[1] && !want[0];
      grant_part[0] = request_pending[0] ? request_part[0] : word_part[0];
      grant_part[1] = request_pending[1] ? request_part[1] : word_part[1];
@@ -87,7 +88,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
    end
  
    // --------------------------------------------------------------------------
-@@ -544,6 +577,8 @@
+@@ -544,6 +578,8 @@
      last_valid_next      = last_valid;
      request_pending_next = request_pending;
      request_part_next    = request_part;
@@ -96,7 +97,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
      table_base_next      = table_base;
      table_valid_next     = table_valid;
      table_released_next  = table_released;
-@@ -585,9 +620,11 @@
+@@ -585,9 +621,11 @@
            copy_state_next[writer_entry[p]][p] = COPY_INCOMPLETE;
            table_released_next[p][writer_parity[p]] = 1'b1;
          end
@@ -111,7 +112,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
  
          found = 1'b0;
          entry = '0;
-@@ -653,9 +690,25 @@
+@@ -653,9 +691,25 @@
          end
        end
  
@@ -139,7 +140,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
          for (int e = 0; e < ENTRIES; e++) begin
            if (entry_state[e] == ENTRY_PENDING && entry_line[e] == crc_line[p]
                && copy_result_next[e][p] == RESULT_NONE
-@@ -703,13 +756,17 @@
+@@ -703,13 +757,17 @@
            table_base_next[p][writer_parity_next[p]][grant_part[p]]  = lowest_base;
            table_valid_next[p][writer_parity_next[p]][grant_part[p]] = 1'b1;
          end else if (1'(p) == reference && take_back) begin
@@ -163,7 +164,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
            request_pending_next[p] = 1'b1;
            request_part_next[p]    = grant_part[p];
          end else begin
-@@ -863,6 +920,8 @@
+@@ -863,6 +921,8 @@
        last_valid      <= '0;
        request_pending <= '0;
        request_part    <= '0;
@@ -172,7 +173,7 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
        table_valid     <= '0;
        table_released  <= '0;
        table_entry     <= '0;
-@@ -891,6 +950,8 @@
+@@ -891,6 +951,8 @@
        last_valid      <= last_valid_next;
        request_pending <= request_pending_next;
        request_part    <= request_part_next;
@@ -181,82 +182,93 @@ diff -ruN a/rtl/line_buffer.sv b/rtl/line_buffer.sv
        table_valid     <= table_valid_next;
        table_released  <= table_released_next;
        table_entry     <= table_entry_next;
-@@ -1081,6 +1142,23 @@
+@@ -1081,6 +1143,28 @@
    logic        shown_path;
    logic        shown_path_next;
  
 +  // A frame start is awaited while the count runs, and after both paths
 +  // dropped while the reference that came up is still in its vertical
 +  // blank. The output waits before line 0 for one that is further away than
-+  // the line's first pixel and the deadline margin, and goes on when the
-+  // frame start is as far as the first pixel.
++  // the line's first pixel and the deadline margin, repeats a blanking line
++  // while it is also a line period further, and goes on when the frame
++  // start is as far as the first pixel.
 +  localparam int DEADLINE_MARGIN = 128;
 +
 +  logic        frame_awaited;
-+  logic [16:0] frame_lead;
++  logic [17:0] frame_lead;
++  logic [17:0] frame_line_lead;
 +  logic        frame_near;
 +  logic        frame_inside;
++  logic        frame_line;
 +
-+  assign frame_awaited = frame_counting || (|admitted && !read_started && in_vblank[reference]);
-+  assign frame_lead    = 17'(frame_count) + 17'(timing.hstart);
-+  assign frame_near    = frame_counting && frame_lead >= 17'(READ_DEADLINE - 2);
-+  assign frame_inside  = frame_counting && frame_lead >= 17'(READ_DEADLINE - 2 - DEADLINE_MARGIN);
++  assign frame_awaited   = frame_counting || (|admitted && !read_started && in_vblank[reference]);
++  assign frame_lead      = 18'(frame_count) + 18'(timing.hstart);
++  assign frame_line_lead = frame_lead + 18'(timing.htotal);
++  assign frame_near      = frame_counting && frame_lead >= 18'(READ_DEADLINE - 2);
++  assign frame_inside    = frame_counting && frame_lead >= 18'(READ_DEADLINE - 2 - DEADLINE_MARGIN);
++  assign frame_line      = frame_counting && frame_line_lead >= 18'(READ_DEADLINE - 2 - DEADLINE_MARGIN);
 +
    // The base word follows the primary path, which stream 0 shows whenever its
    // copy passes, or the reference while the primary is not admitted. A copy
    // taken from the other path for one failed line does not move it.
-@@ -1093,6 +1171,8 @@
+@@ -1093,6 +1177,9 @@
        frame_other      <= 1'b0;
        frame_count      <= '0;
        frame_start      <= 1'b0;
 +      frame_wait       <= 1'b0;
 +      frame_far        <= 1'b0;
++      frame_later      <= 1'b0;
        lead_switch      <= 1'b0;
        phase_valid      <= 1'b0;
        phase_error      <= '0;
-@@ -1106,6 +1186,8 @@
+@@ -1106,6 +1193,9 @@
        now <= now + 12'd1;
  
        frame_start <= frame_counting && frame_count == 12'(READ_DEADLINE - 1);
 +      frame_wait  <= frame_awaited && !frame_near;
 +      frame_far   <= frame_awaited && !frame_inside;
++      frame_later <= frame_awaited && !frame_line;
        lead_switch <= frame_counting && frame_other
                    && ((zero_start[reference] && frame_count >= 12'(LEAD_LIMIT))
                        || (zero_lost && !read_started));
 diff -ruN a/rtl/output_timing.sv b/rtl/output_timing.sv
 --- a/rtl/output_timing.sv
 +++ b/rtl/output_timing.sv
-@@ -8,6 +8,8 @@
+@@ -8,6 +8,9 @@
    input  logic        clk,
    input  logic        rst_n,
    input  logic        frame_start,
 +  input  logic        frame_wait,
 +  input  logic        frame_far,
++  input  logic        frame_later,
    // Mvid, Nvid and MISC are not used here.
    /* verilator lint_off UNUSEDSIGNAL */
    input  msa_t        timing,
-@@ -66,6 +68,10 @@
+@@ -66,6 +69,11 @@
    logic        placed;
    logic        first_line_started;
    logic [15:0] hold_count;
 +  logic [15:0] v_next_line;
 +  logic        line_zero_next;
 +  logic        waiting;
++  logic        repeating;
 +  logic        waited;
  
    // Frame start places the counters at the first pixel of line 0, so its
    // reads are issued from the same cycle. Counters that have already started
-@@ -77,6 +83,22 @@
+@@ -77,6 +85,24 @@
    assign v_position = placed ? timing.vstart : v_count;
    assign counting   = timing_valid && (running || frame_start);
  
 +  // Counters that come to line 0 well ahead of an awaited frame start wait
-+  // at the end of the blanking line before it, since reading line 0 early
-+  // would select it before its deadline. They go on in time to reach its
-+  // first pixel with the frame start, so line 0 keeps its own timing.
++  // in the blanking line before it, since reading line 0 early would select
++  // it before its deadline. They repeat that line while the frame start is
++  // more than a line away, so HS goes on, then hold at its end and go on in
++  // time to reach line 0's first pixel with the frame start.
 +  assign v_next_line    = (v_position >= vtotal_last) ? 16'd0 : v_position + 16'd1;
 +  assign line_zero_next = h_position >= htotal_last && v_next_line == timing.vstart;
 +  assign waiting        = counting && !frame_start && line_zero_next && (frame_far || (waited && frame_wait));
++  assign repeating      = waiting && frame_later;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -269,11 +281,14 @@ diff -ruN a/rtl/output_timing.sv b/rtl/output_timing.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        running <= 1'b0;
-@@ -87,7 +109,7 @@
+@@ -87,7 +113,10 @@
        if (!counting) begin
          h_count <= '0;
          v_count <= '0;
 -      end else if (h_position >= htotal_last && hold_count != '0) begin
++      end else if (repeating) begin
++        h_count <= '0;
++        v_count <= v_position;
 +      end else if (waiting || (h_position >= htotal_last && hold_count != '0)) begin
          h_count <= h_position;
          v_count <= v_position;
@@ -281,48 +296,53 @@ diff -ruN a/rtl/output_timing.sv b/rtl/output_timing.sv
 diff -ruN a/rtl/perak_dprx.sv b/rtl/perak_dprx.sv
 --- a/rtl/perak_dprx.sv
 +++ b/rtl/perak_dprx.sv
-@@ -573,6 +573,8 @@
+@@ -573,6 +573,9 @@
    // Streams
    // ==========================================================================
    logic [1:0]             frame_start;
 +  logic [1:0]             frame_wait;
 +  logic [1:0]             frame_far;
++  logic [1:0]             frame_later;
    msa_t [1:0]             timing;
    logic [1:0]             timing_valid;
    logic [1:0]             read_line_start;
-@@ -620,6 +622,8 @@
+@@ -620,6 +623,9 @@
      .msa_valid        ({msa_valid[1][0], msa_valid[0][0]}),
      .msa              ({msa[1][0], msa[0][0]}),
      .frame_start      (frame_start[0]),
 +    .frame_wait       (frame_wait[0]),
 +    .frame_far        (frame_far[0]),
++    .frame_later      (frame_later[0]),
      .timing           (timing[0]),
      .timing_valid     (timing_valid[0]),
      .read_line_start  (read_line_start[0]),
-@@ -645,6 +649,8 @@
+@@ -645,6 +651,9 @@
      .clk             (core_clock),
      .rst_n           (core_reset_n),
      .frame_start     (frame_start[0]),
 +    .frame_wait      (frame_wait[0]),
 +    .frame_far       (frame_far[0]),
++    .frame_later     (frame_later[0]),
      .timing          (timing[0]),
      .timing_valid    (timing_valid[0]),
      .read_line_start (read_line_start[0]),
-@@ -681,6 +687,8 @@
+@@ -681,6 +690,9 @@
      .msa_valid        ({msa_valid[1][1], msa_valid[0][1]}),
      .msa              ({msa[1][1], msa[0][1]}),
      .frame_start      (frame_start[1]),
 +    .frame_wait       (frame_wait[1]),
 +    .frame_far        (frame_far[1]),
++    .frame_later      (frame_later[1]),
      .timing           (timing[1]),
      .timing_valid     (timing_valid[1]),
      .read_line_start  (read_line_start[1]),
-@@ -706,6 +714,8 @@
+@@ -706,6 +718,9 @@
      .clk             (core_clock),
      .rst_n           (core_reset_n),
      .frame_start     (frame_start[1]),
 +    .frame_wait      (frame_wait[1]),
 +    .frame_far       (frame_far[1]),
++    .frame_later     (frame_later[1]),
      .timing          (timing[1]),
      .timing_valid    (timing_valid[1]),
      .read_line_start (read_line_start[1]),
