@@ -208,6 +208,47 @@ proc remove_lone_repeaters {clock} {
 }
 
 # ============================================================================
+# SRAM clock pads
+# ============================================================================
+
+# An SRAM clock pin far from its registers is fed a level above their leaf,
+# and can arrive well ahead of the clock's latest sink. Each SRAM clock
+# buffer whose pins arrive more than the skew limit ahead of that sink gets
+# pads ahead of its input, one for each pad delay of the excess. Returns the
+# number of pads.
+proc pad_early_sram_clocks {clock scene skew_limit} {
+    global clock_buffer clock_pad_delay db dbu core
+
+    # The pads are placed by add_buffer, which reads these
+    set db   [ord::get_db]
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+
+    set latest 0.0
+    foreach iterm [clock_sink_pins $clock] {
+        set latest [expr {max($latest, [scene_arrival [iterm_pin $iterm] $scene $clock])}]
+    }
+
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sram_clock_* [$inst getName]]} { continue }
+        set earliest 1e30
+        foreach load [[output_net $inst] getITerms] {
+            if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} { continue }
+            set earliest [expr {min($earliest, [scene_arrival [iterm_pin $load] $scene $clock])}]
+        }
+        set excess [expr {$latest - $earliest - $skew_limit}]
+        if {$excess <= 0.0} { continue }
+        set pads [expr {int(ceil($excess / $clock_pad_delay))}]
+        add_pads sram_pad_[$inst getName] $clock_buffer [$inst findITerm A] $pads
+        puts [format "clock drive: %s, SRAM clock pins %.3f ns ahead of the latest %s sink (%.3f ns), %d pads" \
+            [$inst getName] [expr {$latest - $earliest}] $clock $latest $pads]
+        incr added $pads
+    }
+    return $added
+}
+
+# ============================================================================
 # Driver sizing
 # ============================================================================
 

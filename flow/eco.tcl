@@ -210,11 +210,20 @@ proc buffer_far_inputs {reach cell patterns} {
 
 set port_buffering [info exists port_buffer_reach]
 
+# A level that sets sram_clock_skew_limit pads the SRAM clock pins that
+# arrive more than that ahead of the latest core clock sink at ss.
+set sram_padding [info exists sram_clock_skew_limit]
+
 set changed 0
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $electrical_before > 0
-        || $lane_drive || $port_buffering} {
+        || $lane_drive || $port_buffering || $sram_padding} {
     set pins_before  [net_pins]
     set cells_before [cell_states]
+
+    if {$sram_padding} {
+        source [file join [file dirname [info script]] clock_gate_drive.tcl]
+        pad_early_sram_clocks core_clk func_ss $sram_clock_skew_limit
+    }
 
     if {$port_buffering} {
         buffer_far_inputs $port_buffer_reach $port_buffer_cell $port_buffer_ports

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# rel3_settings.tcl   Settings of release 3.0 in the compact outline
+# rel3_settings.tcl   Settings of releases 3.0 and 3.1, compact outline
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] compact_settings.tcl]
@@ -13,6 +13,13 @@ set netlist_file  $repo_dir/build/rel3/synth/perak_dprx.v
 
 # The gates that drive the reset tree roots are sized with the trees.
 set tree_root_driver_sizing  1
+
+# The pclk core reset tree's inverter net runs about 620 um to two branch
+# buffers. The repair found it open to 0.62 of the supply from its
+# neighbours, against 0.333, at the ECO stage of release 3.0 and at the clock
+# tree stage of release 3.1's second build, where it cannot be sized. The
+# tree starts with the size that cleared it on release 3.0's routed database.
+set tree_inverter_cells  {reset_core_pclk sky130_fd_sc_hd__inv_12}
 
 # On the routed database the repair of the ECO stage found the pclk core
 # reset tree's inverter net (inv_8, 621 um of wire to two branch buffers)
@@ -36,6 +43,14 @@ set tree_crosstalk_hook      $repo_dir/tools/crosstalk_hook.tcl
 # for the difference of the extractions.
 set lane_drive_through_gates    1
 set lane_drive_insertion_target 2.95
+
+# The write port clock pins of the south SRAMs are fed a level above their
+# registers' leaf, and in release 3.1's second build the earliest came 0.722
+# ns ahead of the latest core clock sink on sign-off's extraction at ss,
+# against 0.7. The ECO stage pads an SRAM clock buffer whose pins arrive
+# more than 0.65 ns ahead, 0.05 ns inside the limit for the difference of
+# the extractions.
+set sram_clock_skew_limit 0.65
 
 # ============================================================================
 # Port buffers

@@ -342,6 +342,9 @@ foreach {tree root} $trees {
         if {$count == 0} { continue }
         set leaf_depth [expr {$count <= $tree_leaf_sinks ? 0 : int(ceil(log(double($count) / $tree_leaf_sinks) / log(2)))}]
         set top_cell [expr {$polarity ? $tree_inverter_cell : ($leaf_depth ? $tree_root_cell : $tree_leaf_cell)}]
+        if {$polarity && [info exists tree_inverter_cells] && [dict exists $tree_inverter_cells $tree]} {
+            set top_cell [dict get $tree_inverter_cells $tree]
+        }
         set top_name ${tree_prefix}${tree}_[expr {$polarity ? "invert" : "root"}]
         set net [add_tree_cell $top_name $top_cell $source_x $source_y $root]
         if {$leaf_depth == 0} {
