@@ -1,7 +1,7 @@
 diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
 --- a/tb/tb_perak_dprx.sv
 +++ b/tb/tb_perak_dprx.sv
-@@ -3507,6 +3507,10 @@
+@@ -3924,6 +3924,10 @@
        "frame_wrap":     scenarios = '{"frame_wrap"};
        "wander_late_leader": scenarios = '{"wander_late_leader"};
        "trim_offset":    scenarios = '{"trim_offset"};
@@ -12,7 +12,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        default:          scenarios.delete();
      endcase
    endfunction
-@@ -3554,6 +3558,10 @@
+@@ -3973,6 +3977,10 @@
        "shown_word":         run_shown_word();
        "wander_late_leader": run_wander_late_leader();
        "trim_offset":        run_trim_offset();
@@ -23,7 +23,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        default:            fail($sformatf("unknown scenario %s", test_name));
      endcase
    endtask
-@@ -3571,6 +3579,18 @@
+@@ -3990,6 +3998,18 @@
    localparam int SKEW_SEGMENTS_B_AHEAD = 2533;
    localparam int SKEW_SEGMENTS_A_AHEAD = 1806;
  
@@ -42,7 +42,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
    // The new slot table of late_reference gives eleven slots to each stream.
    // Path A's source sends ACT again 600 MTPs after the switch, and its
    // lines come TABLE_LINE_STEP cycles earlier on each of TABLE_STEPS lines
-@@ -3637,6 +3657,31 @@
+@@ -4056,6 +4076,31 @@
          source[1].msa_lines = '{V_TOTAL - 3};
          shown_lines = 16;
        end
@@ -74,7 +74,7 @@ diff -ruN a/tb/tb_perak_dprx.sv b/tb/tb_perak_dprx.sv
        default: ;
      endcase
    endfunction
-@@ -3945,6 +3990,302 @@
+@@ -4364,6 +4409,302 @@
      expect_clean_lines();
    endtask
  
