@@ -701,3 +701,77 @@ pass on release 3.1.
        start, which joins the entry of the line.
      - Review run ``rejoin_line_skew``, which checks that FLAGS reads 0
        after the counters are cleared.
+
+8. Review of function version 1.4 (release 3.1)
+===============================================
+
+The plan changes of function version 1.4 (specification, Sections 9.2, 9.3,
+9.5 and 9.9) were reviewed against the requirements and the plan alone. The
+review recomputed the segment counts of Section 9.8 for skews of 0 to 656
+cycles with the new take-back (at most 12 in use, 13 with 256 cycles of
+extra delay, so the take-back never acts in the sized range), the trim's
+response to the read phase of a line 0 held back by the wait, and the CRC
+counts around lines that are not reported, and found them to hold. Its
+findings and what was done about each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+   * - R31-1
+     - Path A alone is admitted after both paths dropped, and the output's
+       own line 0 comes while A is in its vertical blank. A then drops, or
+       loses its line 0's VB-ID. The plan gave the frame start as the wait's
+       only end, so the output would stop its sync.
+     - serious
+     - The frame start is awaited only while a path is admitted and the
+       reference stays in its vertical blank, or the frame count runs, and
+       the counters go on at once when it is no longer awaited (Section
+       9.5).
+     - Bench run ``rejoin_blank``, scenario ``rejoin_drop_wait``.
+   * - R31-2
+     - A path is admitted at the start of its vertical blank and the
+       output's own line 0 comes one cycle later. The counters would hold
+       for 44,079 cycles, a blanking line 33.6 line periods long with a
+       single HS.
+     - moderate
+     - The counters repeat the blanking line with its HS while the frame
+       start is more than a line period and 128 cycles away, so the last
+       blanking line grows by at most 1,440 cycles (Section 9.5).
+     - Bench run ``rejoin_blank``, scenario ``rejoin_early_blank``.
+   * - R31-3
+     - Counters that would reach line 0 exactly 128 cycles ahead of the
+       frame start fell under neither of the two rules of Section 9.5.
+     - minor
+     - 128 cycles or less falls under the older rule.
+     - None. No run places line 0 at exactly 128 cycles.
+   * - R31-4
+     - A packet of a line that is not reported could be read as a result
+       for the last line that ended, one of the path's last two reported
+       lines, and counted.
+     - minor
+     - Section 8 states that a result carries its packet's line number.
+     - Scenario ``unreported_crc`` of bench run ``copy_selection``, and
+       review run ``vbid_lost_crc``.
+   * - R31-5
+     - Path B is the reference and A runs 1,600 cycles ahead. A's copy of
+       line N has failed and its copy of N+1 waits for its result when B
+       runs short. The take-back drops A's copy of N+1 and keeps the failed
+       one, so a failure of B's copy of N+1 then shows a failing line.
+     - minor
+     - Open. It needs skews beyond the 656 cycles that the sizes cover and
+       two failures, and Section 9.9 accepts lost copies there.
+     - None.
+   * - R31-6
+     - Figures outside the changes: the stream rate of Section 12.1, the
+       977 cycles of Section 9.4 given at 80 MHz, and the pair rate of
+       Section 8.
+     - minor
+     - Corrected to 138.3 MB/s, 977 cycles at 78.75 MHz (993 at 80 MHz)
+       and 12 pairs per eight lane words. The conclusions hold.
+     - None needed.

@@ -839,3 +839,29 @@ Port arcs                         every APB input has a buffer within 50 um
                                   and B1 have one trunk stage fewer, so these
                                   ports' arcs differ from release 2.0's
 ================================  ===========================================
+
+
+16. Release 3.1
+===============
+
+Release 3.1 is function version 1.4 of the design specification, laid out
+anew from synthesis with release 3.0's scripts and settings. Everything in
+Section 15 holds for it except the items listed below.
+
+================================  ===========================================
+Item                              Release 3.1
+================================  ===========================================
+ID register                       0x50440104, function version 1.4
+Function                          segment take-back, the wait ahead of line
+                                  0 and the CRC_FAIL counts of the design
+                                  specification, Sections 9.2, 9.3 and 9.5
+Pixel port timing                 after a rejoin off the old line grid, the
+                                  blanking line before line 0 can be
+                                  repeated with its HS and then lengthened
+                                  by up to 1,440 cycles, so the panel's
+                                  timing controller must accept extra
+                                  blanking lines and one long one in that
+                                  frame
+Views                             the same targets as release 3.0, with
+                                  their own record of this layout
+================================  ===========================================

@@ -231,3 +231,17 @@ The line buffer mutants (23 and 26) were not modelled, because its four
 SRAMs make the state too large for the model checker. With mutant 12 caught,
 the design's own bench stands at 25 of 30, one short of the 26 needed, and
 the five left change no output by the proofs and arguments above.
+
+10. Release 3.1's draw
+======================
+
+The draw of release 3.1's RTL holds the five survivors above, numbered 4,
+24, 25, 27 and 30 there, and one more, mutant 0, in the CRC count of
+function version 1.4. It reads one copy in entry 0 of stream 1's line
+table as empty where the copy is being written, in the term that counts
+a failing result for a line of which the path holds a copy. Only the copy
+of the path's current line is ever being written: a line start marks the
+earlier one incomplete, and a drop, a selection or a take-back ends it. That
+line is the path's last reported one, whose failing result the count's
+other term counts already, so the count is the same in both designs. The
+whole run of release 3.1 caught 24 of the 30 (``rel31.rst``, Section 4).

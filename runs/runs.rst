@@ -49,6 +49,9 @@ rel3 3          release 3.0   GDS           +1.181   0.000    +0.080    0      n
 rel3 a147c8a    release 3.0   GDS           +1.057   0.000    +0.096    0      0      1,052,573
 rel3 5          release 3.0   global route  n/a      n/a      n/a       1      n/a    1,057,124
 rel3 416c812    release 3.0   GDS           +1.057   0.000    +0.121    0      0      1,055,470
+rel3 520f959    release 3.1   GDS           +0.729   0.000    +0.128    0      n/a    1,060,058
+rel3 2366893    release 3.1   GDS           +0.447   0.000    +0.123    0      0      1,078,398
+rel3 5cd7c65    release 3.1   GDS           +0.799   0.000    +0.120    0      0      1,060,516
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -84,7 +87,10 @@ The runs named rel3 are the builds of release 3.0 (``rel3.rst``, Section 3),
 one build folder rebuilt by ``make rel3_final`` from its release's netlist.
 The rows of a147c8a and 416c812 are the layouts of the level's two whole
 runs, and rel3 5 the trial of driver sizing past the clock gates at the
-clock drive stage, which stopped at global route.
+clock drive stage, which stopped at global route. The rows of 520f959,
+2366893 and 5cd7c65 are the three builds of release 3.1 in the same folder
+(``rel31.rst``, Section 3), built from synthesis; the whole run of the
+first was stopped in DRC.
 
 The run named eco2 1 is the first build of release 2.1's metal-only change
 (``eco2.rst``), on the routed layout of release 2.0. It stopped after the

@@ -46,16 +46,16 @@ perak_dprx_eco1,timed_endpoints,87260
 perak_dprx_eco1,wire_length_um,4.13301e+06
 perak_dprx_rel3,bench_cycles,24323
 perak_dprx_rel3,bench_pixels_per_cycle,1
-perak_dprx_rel3,cell_area_um2,1.05631e+06
+perak_dprx_rel3,cell_area_um2,1.06052e+06
 perak_dprx_rel3,core_area_um2,5.49538e+06
 perak_dprx_rel3,die_area_um2,5.70085e+06
-perak_dprx_rel3,excepted_endpoints,2516
+perak_dprx_rel3,excepted_endpoints,2506
 perak_dprx_rel3,exceptions,25
-perak_dprx_rel3,hold_slack_ns,0.118641
+perak_dprx_rel3,hold_slack_ns,0.10911
 perak_dprx_rel3,max_delays_ns,12
 perak_dprx_rel3,period_ns,12.5
-perak_dprx_rel3,power_mw,177.646
-perak_dprx_rel3,setup_slack_ns,1.33793
-perak_dprx_rel3,synth_cells,65782
-perak_dprx_rel3,timed_endpoints,129952
-perak_dprx_rel3,wire_length_um,4.58162e+06
+perak_dprx_rel3,power_mw,176.074
+perak_dprx_rel3,setup_slack_ns,1.02719
+perak_dprx_rel3,synth_cells,67497
+perak_dprx_rel3,timed_endpoints,130059
+perak_dprx_rel3,wire_length_um,4.61355e+06
