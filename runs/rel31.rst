@@ -172,6 +172,19 @@ so the level is not signed off. The rtl check noted that 97 of 57,914
 compare points, in the line buffers' free maps and masks, rest on 20,000
 random cycles and not on a proof.
 
+A release run (``--release``, with its own output folder) followed on the
+same layout at commit 5afaad4. A release run takes no pending row, so it
+failed on the mutation check alone, and its record check passed against the
+third run's rows:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 1640 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    PASS  faults       7 of 7 items passed, 24 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL perak_dprx_rel3 (not signed off): 30 passed; failed: mutants
+
 The third run is the level's record. Its figures:
 
 ==================================  ==============================
@@ -264,8 +277,8 @@ rejoin_line_skew           pass: FLAGS reads 0 after the counters are cleared
 * The mutation check is open at 24 of 30 (Section 4).
 * Design review items R30-2, R30-5 and R31-5 are open, and R31-3 has no
   run.
-* No release run (``--release``) was made on build 3 before the records
-  were committed, and ``make signoff`` of all levels in a clean clone was
-  not run.
-* Release 2.0 was not rebuilt after the flow changes of build 3, which act
-  only where a level's settings ask for them.
+* ``make signoff`` of all levels in a clean clone was not run. Build 3 was
+  not rebuilt in a second folder.
+* After the flow changes of build 3, which act only where a level's
+  settings ask for them, ``make compact_final`` rebuilt release 2.0 from its
+  floorplan to its recorded DEF (cc23972f...).
