@@ -583,6 +583,9 @@ For each stream the unpacker reports to that stream's line buffer:
   path's drop timeout (Section 9.7),
 * the start of each line (its BS) with the line number or the vertical
   blanking flag,
+* each line found active, by a VB-ID with the vertical blanking flag clear
+  or by a BE, also one that is not reported, which ends the wait for a
+  frame start from an admission (Section 9.5),
 * each pixel word with its index (0 to 575) within the line,
 * the end of each complete line,
 * the CRC result of each line, pass or fail, when its line CRC packet is

@@ -68,7 +68,7 @@ rel3_sim: $(REL3_SRC)/applied
 
 # The runs that need most of a frame, which the sign-off's bench leaves out
 # because its gate-level and mutant runs repeat every run many times
-REL3_LONG_RUNS = frame_wrap wander_late_leader trim_offset rejoin_line0 rejoin_blank
+REL3_LONG_RUNS = frame_wrap wander_late_leader trim_offset rejoin_line0 rejoin_blank rejoin_novideo
 
 rel3_long_runs: $(REL3_SRC)/applied
 	mkdir -p $(REL3_DIR)/sim
