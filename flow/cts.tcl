@@ -209,7 +209,7 @@ estimate_parasitics -placement
 set cells_before_repair [instance_names]
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists capture_sdc_file]} {
-    for {set round 1} {$round <= 3 && [pad_gray_buses $hold_margin] > 0} {incr round} {
+    for {set round 1} {$round <= 3 && [pad_gray_buses [gray_margin $hold_margin]] > 0} {incr round} {
         estimate_parasitics -placement
     }
 }

@@ -72,3 +72,11 @@ set port_buffer_cell   sky130_fd_sc_hd__buf_4
 # Gray pointer bus even, with the same delay cell on every bit.
 set capture_sdc_file  $repo_dir/constraints/capture.sdc
 set gray_pad_cell     sky130_fd_sc_hd__dlygate4sd3_1
+
+# Stream B0's read pointer bus had 0.12 to 0.16 ns of capture hold at ff
+# after the tree, just above the repair's 0.10 ns, and hold repair on
+# routed estimates then buffered each of its bits with a different cell,
+# bit 3 with a delay cell 0.7 ns slower than the rest (skew 1.014 ns against
+# 1.0 on sign-off's extraction). Buses under this margin are padded whole
+# first.
+set gray_bus_hold_margin 0.25

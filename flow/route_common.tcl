@@ -144,6 +144,19 @@ proc gray_pads {iterm} {
     }
 }
 
+# A level may set gray_bus_hold_margin above the repair's hold margin, so
+# that a bus whose capture hold lies just above the repair's margin is padded
+# whole before wires are routed. Hold repair on routed estimates had
+# otherwise buffered every bit of such a bus with a cell of its own choice,
+# one bit a level later than the rest.
+proc gray_margin {margin} {
+    global gray_bus_hold_margin
+    if {[info exists gray_bus_hold_margin]} {
+        return [expr {max($margin, $gray_bus_hold_margin)}]
+    }
+    return $margin
+}
+
 proc pad_gray_buses {margin} {
     global gray_pad_cell
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -40,7 +40,7 @@ with_scan_enable_free {
 }
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists capture_sdc_file]} {
-    for {set round 1} {$round <= 3 && [pad_gray_buses $hold_margin] > 0} {incr round} {
+    for {set round 1} {$round <= 3 && [pad_gray_buses [gray_margin $hold_margin]] > 0} {incr round} {
         estimate_parasitics -global_routing
     }
 }
