@@ -244,4 +244,9 @@ of the path's current line is ever being written: a line start marks the
 earlier one incomplete, and a drop, a selection or a take-back ends it. That
 line is the path's last reported one, whose failing result the count's
 other term counts already, so the count is the same in both designs. The
-whole run of release 3.1 caught 24 of the 30 (``rel31.rst``, Section 4).
+whole runs of release 3.1's builds 2 and 3 caught 24 of the 30
+(``rel31.rst``, Section 4). In the whole runs of builds 4 and 5, whose RTL
+adds the mark of lines found active to the parser and the line buffer
+(``rel31.rst``, Section 8), the draw again holds the five survivors and
+mutant 0, and the check proved mutant 0 equivalent itself, so it caught 25
+of the 30.

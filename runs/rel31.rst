@@ -185,7 +185,8 @@ third run's rows:
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL perak_dprx_rel3 (not signed off): 30 passed; failed: mutants
 
-The third run is the level's record. Its figures:
+The third run was the level's record until the run of build 5 (Section 8).
+Its figures:
 
 ==================================  ==============================
 Figure                              Value
@@ -271,14 +272,188 @@ rejoin_far_behind          pass: line 0 read at its deadline and shown whole,
 rejoin_line_skew           pass: FLAGS reads 0 after the counters are cleared
 =========================  ===================================================
 
-8. Not done
+8. Lines that are not reported (builds 4 and 5)
+===============================================
+
+Cause
+-----
+
+In builds 1 to 3 the wait for a frame start from an admission (design
+specification, Section 9.5) held while the line buffer's flag of the
+reference's vertical blank stayed set, and that flag changed only on line
+starts reported to the buffer. A reference that left its vertical blank on
+lines with the no-video flag, a VB-ID pair error or a frame error, none of
+which is reported, kept the output repeating its last blanking line until a
+later line was reported, or for a whole frame when no line of it was.
+
+Each stream parser now marks every line that it finds active, by a VB-ID
+with the vertical blanking flag clear or by a BE, whether or not it reports
+the line, five cycles after the action as the line reports come. The line
+buffer keeps the stream's own flag from these marks, and the wait from an
+admission ends on it (``eco/rtl31.patch``, commit 994734a). The flag of
+reported lines still starts the vertical blank, lets the other path's line
+0 start the frame count and finds a lost line 0. A first version that moved
+the frame count's start to the new flag as well made review run
+late_leader_first_frame show no line at all: the reference's line 0 with a
+lost VB-ID then ended its vertical blank by its BE, ahead of the other
+path's line 0, so no count started. That version was not laid out.
+
+Function
+--------
+
+Long run ``rejoin_novideo`` (``eco/tb31.patch``) drops both paths after
+line 3 and admits them again off the old line grid, with lines 0 to 9 of
+the new frame sent with VB-ID 0x08 on both paths and streams. Each port is
+captured from three line periods ahead of the output's own line 0 up to
+line 16's HS, and the checkers take over from there.
+
+====================  =====================================  ================
+Scenario              Release 3.1 before the mend            Mended
+====================  =====================================  ================
+rejoin_novideo_near   line 0 13,120 cycles after the         line 0 on the
+(frame start 935      output's own line 0 time, 6 DE runs    output's own
+cycles after it)      up to line 16's HS                     time, 16 DE runs
+rejoin_novideo_far    line 0 14,432 cycles after it, 6 DE    one blanking
+(2,666 cycles)        runs up to line 16's HS                line repeated,
+                                                             line 0 1,312
+                                                             cycles after it
+====================  =====================================  ================
+
+On the mended RTL both scenarios keep every HS period at 1,312 cycles and
+every HS pulse at 96, send no VS, and show lines 0 to 9 black, each counted
+as an underflow. In the near scenario lines 10 and 11 are shown whole and
+right, and LINE_ERROR ends at 2 in each stream: the output reads them 935
+cycles ahead of their deadlines, when their copies are complete but their
+CRC packets, sent at the end of each line, have not come, so rule 4 of the
+specification's Section 9.3 applies. Every later line is black, and in the
+far scenario every captured line is. The twelve bench runs, the six long runs and the four review
+runs pass on the mended RTL.
+
+Layout
+------
+
+Both builds ran ``make rel3_final`` from synthesis (67,773 cells). Figures
+from the flow's own report of the finished layout, as in Section 3:
+
+=====  =================================================  =======  =======  ===============
+Build  Change                                             Setup    Hold     Result
+=====  =================================================  =======  =======  ===============
+4      the mend (994734a)                                 +0.926   +0.103   Gray bus skew
+                                                                            1.014 ns
+5      Gray buses padded whole under 0.25 ns of capture   +0.708   +0.122   clean
+       hold (ba0f90f)
+=====  =================================================  =======  =======  ===============
+
+Build 4's whole run with ``--record`` ended ``SIGNOFF FAIL`` with 28 checks
+passing: the faults check could not run its Gray bus fault, because the fault's clean command,
+the project's Gray bus check, failed on the layout itself. On sign-off's
+extraction at ss the read pointer bus of stream B0's elastic buffer had a
+skew of 1.014 ns against 1.0. Its capture hold at ff after the tree was
+0.12 to 0.16 ns, above the repair's 0.10 ns margin, so it got no pads, and
+hold repair on routed estimates then buffered each of its bits on its own:
+bit 0 with three small buffers, bit 2 with two, bits 1 and 4 with a
+``dlygate4sd1_1`` each and bit 3 with a ``dlygate4sd3_1``, whose path came
+out about 0.7 ns slower than the others'. The level now sets ``gray_bus_hold_margin`` to 0.25 ns, so
+the tree and global route stages pad every bus under that capture hold with
+one cell a bit ahead of repair. In build 5 all eight buses carry one pad a
+bit. With no such setting, release 2.0's stages are unchanged, and ``make
+compact_final`` rebuilt release 2.0 from synthesis to its recorded DEF
+(cc23972f...) with these scripts.
+
+::
+
+    gray bus check, build 4, ss, sign-off's extraction
+    u_elastic_b0   read_gray      5     2.039     1.006  miss
+    gray bus check, build 5, ss, sign-off's extraction
+    u_elastic_b0   read_gray      5     2.099     0.353  pass
+
+Sign-off of build 5
+-------------------
+
+The whole run of build 5 with ``--record`` is the level's record, and
+rewrote its rows of ``runs/signoff.csv``:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 1231 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2158 s
+    PASS  faults       7 of 7 items passed, 31 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN perak_dprx_rel3 (not signed off): 29 passed; open: mutants
+
+The draw holds the five survivors of release 1.1's draw (4, 24, 25, 27 and
+30), and the check itself now proves mutant 0 of the CRC count equivalent,
+so it caught 25 of 30, one short of 26 (``mutants.rst``, Section 10). The
+row ``perak_dprx_rel3:mutants`` of ``tb/pending`` lists the miss.
+
+==================================  ==============================
+Figure                              Value
+==================================  ==============================
+Setup, func, ss / tt / ff           +0.931 / +3.582 / +4.306 ns
+Hold, every mode, worst (ff)        +0.113 ns
+Coverage, lines and branches        97.4%, 96.3%
+Mutants, all and control            25 of 30, 18 of 20
+Power, workload                     176.2 mW
+Cells from synthesis                67,773 (67,420 logic cells)
+Clock pin slew, tt                  119 ps
+DRC markers                         0
+==================================  ==============================
+
+Project checks of build 5
+-------------------------
+
+``make rel3_checks`` on build 5, with the whole run's parasitics where a
+check reads them, passed every check:
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+Gray buses                 pass, worst bit 2.267 ns and worst skew 0.639 ns
+                           at ss (0.724 / 0.180 ns at ff)
+Four-state                 pass, 1,240 core cycles
+Scan shift                 pass, all 22 chains at their stitched lengths,
+                           at most 1,000 flops
+Clock report               pass: core_clk latest sink 3.702 ns estimated and
+                           3.812 ns extracted, skew 0.552 / 0.604 ns; lanes
+                           at most 2.879 / 2.830 ns, skew at most 0.320 /
+                           0.316 ns; shift domains within 0.391 ns of the
+                           mean; clock gate pins 120 ps at tt
+Tree report                pass, 16 trees, both extractions
+Crosstalk reading          pass, no warning in the seven stage logs
+Floorplan check            pass, 0 misses
+=========================  ==================================================
+
+``make rel3_long_runs`` (the six long runs, rejoin_novideo included) and
+``make rel3_review_runs`` (all four passing, as listed) passed on the same
+sources.
+
+Hand-off views of build 5
+-------------------------
+
+``make rel3_views`` wrote the views from build 5 and the whole run's
+parasitics, one corner a session, and ``make rel3_view_record`` timed them
+in a fresh session:
+
+::
+
+    Pins: 537 in the LEF, 537 in the DEF, 0 differences.
+    GDS pins: 537 LEF pins with 625 rectangles against 625 pin shapes and
+    537 labels of the GDS top cell, 0 differences.
+    Parasitics: 2 of 2 SPEF views equal sign-off's extraction line for line
+    ss  APB in hold   apb_pwdata[1]   1.730  1.730  +0.000  0.010  0.955  0.954
+    VIEW RECORD DONE: 0 faults
+
+The four planted faults of ``make rel3_view_plants`` each made the record
+fail, as planted.
+
+9. Not done
 ===========
 
-* The mutation check is open at 24 of 30 (Section 4).
+* The mutation check is open at 25 of 30 (Section 8).
 * Design review items R30-2, R30-5 and R31-5 are open, and R31-3 has no
   run.
-* ``make signoff`` of all levels in a clean clone was not run. Build 3 was
+* ``make signoff`` of all levels in a clean clone was not run. Build 5 was
   not rebuilt in a second folder.
-* After the flow changes of build 3, which act only where a level's
-  settings ask for them, ``make compact_final`` rebuilt release 2.0 from its
-  floorplan to its recorded DEF (cc23972f...).
+* No release run (``--release``) was made on build 5; the one on build 3
+  (Section 4) failed on the mutation check alone.

@@ -52,6 +52,8 @@ rel3 416c812    release 3.0   GDS           +1.057   0.000    +0.121    0      0
 rel3 520f959    release 3.1   GDS           +0.729   0.000    +0.128    0      n/a    1,060,058
 rel3 2366893    release 3.1   GDS           +0.447   0.000    +0.123    0      0      1,078,398
 rel3 5cd7c65    release 3.1   GDS           +0.799   0.000    +0.120    0      0      1,060,516
+rel3 994734a    release 3.1   GDS           +0.926   0.000    +0.103    0      0      1,056,427
+rel3 ba0f90f    release 3.1   GDS           +0.708   0.000    +0.122    0      0      1,054,662
 ==============  ============  ============  =======  =======  ========  =====  =====  ===========
 
 The first routed runs started detailed routing by hand past a global route
@@ -88,9 +90,11 @@ one build folder rebuilt by ``make rel3_final`` from its release's netlist.
 The rows of a147c8a and 416c812 are the layouts of the level's two whole
 runs, and rel3 5 the trial of driver sizing past the clock gates at the
 clock drive stage, which stopped at global route. The rows of 520f959,
-2366893 and 5cd7c65 are the three builds of release 3.1 in the same folder
-(``rel31.rst``, Section 3), built from synthesis; the whole run of the
-first was stopped in DRC.
+2366893 and 5cd7c65 are the first three builds of release 3.1 in the same
+folder (``rel31.rst``, Section 3), built from synthesis; the whole run of
+the first was stopped in DRC. The rows of 994734a and ba0f90f are builds 4
+and 5 (``rel31.rst``, Section 8), with the wait mended; build 4 missed the
+Gray bus check's skew limit on one bus.
 
 The run named eco2 1 is the first build of release 2.1's metal-only change
 (``eco2.rst``), on the routed layout of release 2.0. It stopped after the

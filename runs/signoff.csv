@@ -46,16 +46,16 @@ perak_dprx_eco1,timed_endpoints,87260
 perak_dprx_eco1,wire_length_um,4.13301e+06
 perak_dprx_rel3,bench_cycles,24323
 perak_dprx_rel3,bench_pixels_per_cycle,1
-perak_dprx_rel3,cell_area_um2,1.06052e+06
+perak_dprx_rel3,cell_area_um2,1.05466e+06
 perak_dprx_rel3,core_area_um2,5.49538e+06
 perak_dprx_rel3,die_area_um2,5.70085e+06
-perak_dprx_rel3,excepted_endpoints,2506
+perak_dprx_rel3,excepted_endpoints,2526
 perak_dprx_rel3,exceptions,25
-perak_dprx_rel3,hold_slack_ns,0.10911
+perak_dprx_rel3,hold_slack_ns,0.11318
 perak_dprx_rel3,max_delays_ns,12
 perak_dprx_rel3,period_ns,12.5
-perak_dprx_rel3,power_mw,176.074
-perak_dprx_rel3,setup_slack_ns,1.02719
-perak_dprx_rel3,synth_cells,67497
-perak_dprx_rel3,timed_endpoints,130059
-perak_dprx_rel3,wire_length_um,4.61355e+06
+perak_dprx_rel3,power_mw,176.17
+perak_dprx_rel3,setup_slack_ns,0.930886
+perak_dprx_rel3,synth_cells,67773
+perak_dprx_rel3,timed_endpoints,130265
+perak_dprx_rel3,wire_length_um,4.61341e+06
