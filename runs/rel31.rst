@@ -447,6 +447,23 @@ in a fresh session:
 The four planted faults of ``make rel3_view_plants`` each made the record
 fail, as planted.
 
+Release run of build 5
+----------------------
+
+A release run (``--release``, with its own output folder) followed on
+build 5 at commit d37b958. A release run takes no pending row, so it
+failed on the mutation check alone, and its record check passed against
+the rows of build 5's whole run:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 1982 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2798 s
+    PASS  faults       7 of 7 items passed, 26 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL perak_dprx_rel3 (not signed off): 30 passed; failed: mutants
+
 9. Not done
 ===========
 
@@ -455,5 +472,5 @@ fail, as planted.
   run.
 * ``make signoff`` of all levels in a clean clone was not run. Build 5 was
   not rebuilt in a second folder.
-* No release run (``--release``) was made on build 5; the one on build 3
-  (Section 4) failed on the mutation check alone.
+* Release 3.1 is not signed off. The release run on build 5 (below)
+  fails on the mutation check alone.
